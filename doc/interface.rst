@@ -1,0 +1,333 @@
+Fibrolite-NCE Interface
+=======================
+
+The engine takes bases on a 32-bit AXI4-Stream slave, returns the coded bytes of its two coders on a 64-bit AXI4-Stream master with TID naming the coder, and holds its configuration and statistics behind an AXI4-Lite slave. Both streams run on ``clk`` and the AXI4-Lite slave on ``cfg_clk``. The stream format, the clocks, the resets and their minimum lengths are given in Fibrolite-NCE Specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 800 MHz
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 
+     - configuration clock, clk divided by 2, rising edges on alternate rising edges of clk
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - configuration reset, active low, also the reset of the AXI4-Lite interface
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - base beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - base beat accepted
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - 16 bases, base i in bits [2i+1:2i], base 0 first
+   * - ``s_axis_tuser``
+     - in
+     - 4
+     - clk
+     - on a TLAST beat, the number of valid bases minus one, otherwise ignored
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - the last valid base of the beat ends a block
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - word accepted
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk
+     - coded bytes, byte k in bits [8k+7:8k], or a trailer or abort word
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - clk
+     - valid bytes, 0xFF except on a partial word
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - set on trailer and abort words
+   * - ``m_axis_tid``
+     - out
+     - 1
+     - clk
+     - 0 for coder 0 (first decisions), 1 for coder 1 (second decisions)
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - cfg_clk
+     - write address handshake
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - cfg_clk
+     - write byte address
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - cfg_clk
+     - write data handshake
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - cfg_clk
+     - byte strobes
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - cfg_clk
+     - write response handshake
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - cfg_clk
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - cfg_clk
+     - read address handshake
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - cfg_clk
+     - read byte address
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - cfg_clk
+     - read data handshake
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - cfg_clk
+     - read response
+   * - ``scan_en``
+     - in
+     - 1
+     - clk, cfg_clk
+     - scan shift enable, low in functional mode, also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - clk, cfg_clk
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - clk, cfg_clk
+     - scan chain outputs, tied low in the RTL and connected when the flow stitches the chains
+
+The AXI4-Lite slave has no PROT signals. Both streams follow the AXI4-Stream handshake, and the AXI4-Lite slave follows the AXI4-Lite protocol.
+
+Streams
+-------
+
+A block is coded from the beats accepted on ``s_axis``, in order. Each TID of ``m_axis`` carries, for every block, the coder's data and flush bytes in full words, a partial word when 1 to 7 bytes remain, and the block's trailer word with TLAST. Words of one TID leave in stream order. The word formats are given in Fibrolite-NCE Specification, section Output words.
+
+The core takes one base every two clk cycles, so a full beat of 16 bases is consumed in 32 cycles. ``s_axis_tready`` falls when the input skid is full and rises when it has room. ``m_axis_tvalid`` stays high on a word until it is accepted, and ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast`` and ``m_axis_tid`` hold with it, except during a core reset.
+
+Register map
+------------
+
+The registers are 32 bits wide at byte addresses on ``cfg_clk``. Bits not listed read 0, and writes to them are ignored. WSTRB is honoured per byte on the read-write registers. The statistics count in clk, wrap at 32 bits, clear on a core reset, and are read directly, since the clocks are synchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ID
+     - RO
+     - 0x4E43_0061 (``MODELS`` = 6)
+     - [31:16] 0x4E43, [15:8] 0, [7:4] ``MODELS``, [3:0] format version 1
+   * - 0x04
+     - LEARN_RATE
+     - RW
+     - 0x0000_0004
+     - [7:0] learning rate of the mixer
+   * - 0x08
+     - BLOCK_SIZE
+     - RW
+     - 0x0001_0000
+     - [23:0] most bases in a block, 0 meaning 2^24
+   * - 0x10
+     - STAT_BASES
+     - RO
+     - 0
+     - bases issued into the core
+   * - 0x14
+     - STAT_BLOCKS
+     - RO
+     - 0
+     - blocks ended
+   * - 0x18
+     - STAT_SIZE_ENDS
+     - RO
+     - 0
+     - blocks ended by BLOCK_SIZE
+   * - 0x1C
+     - STAT_BYTES0
+     - RO
+     - 0
+     - bytes emitted by coder 0, data and flush
+   * - 0x20
+     - STAT_BYTES1
+     - RO
+     - 0
+     - bytes emitted by coder 1, data and flush
+   * - 0x24
+     - STAT_STARVED
+     - RO
+     - 0
+     - steps not taken because no base was ready and no drain step was due
+   * - 0x28
+     - STAT_HELD
+     - RO
+     - 0
+     - steps not taken because an output buffer lacked room
+
+Every other address from 0x00 to 0xFC is unmapped. Address bits [1:0] are ignored, so an address that is not a multiple of 4 selects its word. An access normally returns OKAY. The error responses are listed under Requests that meet.
+
+The slave takes one write and one read at a time. A write needs both its address and its data, which may arrive in either order or together, and the next write is not accepted until the response of the one before has been taken. The same holds for reads. The response latency is not part of the interface, and a master must wait for BVALID and RVALID.
+
+LEARN_RATE and BLOCK_SIZE are copied into core shadow registers when the first base of a block issues. A block is coded entirely with the values copied at its start, and its trailer gives the learning rate that it used.
+
+Requests that meet
+------------------
+
+Wherever two requests can meet on one address or resource, the outcome is given below, or the order is stated to be free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Words of TID 0 and TID 1 ready in the same cycle
+     - The order between the TIDs is free. Each TID keeps its own order, and the host pairs blocks by sequence number.
+   * - A write and a read of one register accepted in the same cycle
+     - The read returns the value before the write.
+   * - A write and a read of different registers
+     - Independent.
+   * - A write of LEARN_RATE or BLOCK_SIZE and the start of a block
+     - A write whose register update falls on an earlier clk edge than the shadow copy applies to the new block. A write whose update falls on the same clk edge as the copy is not seen by that block and applies from the next block. A block in progress never changes.
+   * - A read of a statistics register and an event that it counts in the same cycle
+     - The order is free. The read returns the count before or after that event.
+   * - A read of a statistics register while the synchronized core reset is asserted
+     - SLVERR with read data 0. ID, LEARN_RATE and BLOCK_SIZE read and write normally during a core reset.
+   * - A write to a read-only register (ID, STAT_*)
+     - SLVERR, and the write has no effect.
+   * - A read or write of an unmapped address (0x0C, 0x2C to 0xFC)
+     - DECERR with read data 0, and a write has no effect.
+   * - A transfer in flight when ``cfg_rst_n`` is asserted
+     - Abandoned on both sides, since the master shares the reset. No response follows it, and every register holds its reset value after the reset, whether or not the write took place.
+   * - A block that starts while the configuration is in reset
+     - The shadow copy takes the value the register holds at that edge, which is its reset value from the first edge of the synchronized configuration reset on.
+   * - BLOCK_SIZE reached on the last valid base of a TLAST beat
+     - The block is ended by TLAST. Trailer bit 57 stays 0 and STAT_SIZE_ENDS does not count it.
+   * - BLOCK_SIZE reached inside a beat
+     - The next base of the beat starts a new block, which a later TLAST or BLOCK_SIZE ends.
+   * - Output back-pressure (``m_axis_tready`` low)
+     - The word on the port is held, the output buffers fill, and the core holds whole steps while a buffer lacks room for two more steps, also when a block ends at the full point. ``s_axis_tready`` falls once the input skid is full. No byte is lost or repeated, and the coded stream is the same as without back-pressure. STAT_HELD counts the held steps.
+   * - Input starvation (``s_axis_tvalid`` low)
+     - The core holds whole steps and the coded stream is the same as without starvation. A block whose last base has issued, by TLAST or BLOCK_SIZE, drains to the port without further input. Words of a block that has not ended may wait until more bases arrive. STAT_STARVED counts the held steps.
+   * - A new block starting while the one before drains
+     - The new block's first base issues in the next step. The draining block finishes unchanged.
+
+Resets
+------
+
+Each reset acts from the first clk or cfg_clk edge at which its synchronized reset is asserted, two or three edges after the pin falls, until its synchronized reset is released, two or three edges after the pin rises. A transfer accepted before the synchronized reset is asserted belongs to the traffic that the reset then drops. The minimum lengths are given in Fibrolite-NCE Specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome at the ports
+   * - ``rst_n`` alone
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while the synchronized core reset is asserted, also on a word that was valid and not yet accepted. Beats accepted and not yet issued, and words not yet sent, are dropped. After release each TID sends exactly one abort word before any other word, the next block has sequence number 0 and trailer bit 56 set, and the statistics read 0. The AXI4-Lite slave keeps working, except that statistics reads return SLVERR during the reset.
+   * - ``cfg_rst_n`` alone
+     - The registers return to their reset values. AWREADY, WREADY, ARREADY, BVALID and RVALID are low while the synchronized configuration reset is asserted. The streams keep running, and blocks already started keep their shadow values.
+   * - Both together
+     - Each has the effect it has alone. The first block after release uses the reset values of LEARN_RATE and BLOCK_SIZE unless they are written before its first base issues.
+   * - The first cycle after a reset
+     - A transfer offered in the first cycle after release is handled like any other. ``s_axis_tready`` is high in that cycle, since the input skid is empty.
+
+Integration notes
+-----------------
+
+Clocks
+~~~~~~
+
+clk and cfg_clk must come from one source. At the block's ports the rising edge of cfg_clk must lag the coincident rising edge of clk by 0 to 60 ps at every corner. This window is a requirement on the chip's clock generator, and the block's timing is closed against it. In scan shift the tester drives both clocks in phase at 100 MHz, with the divider bypassed.
+
+Reset sharing
+~~~~~~~~~~~~~
+
+``cfg_rst_n`` must be the reset of the AXI4-Lite master as well. ``rst_n`` acts as the interface reset of both streams, so the aggregator and the stream sink must accept that ``m_axis_tvalid`` falls during a core reset without a handshake, and that a word withdrawn this way is closed by the abort words.
+
+Power
+~~~~~
+
+The block's static IR drop of at most 3% per rail is measured from source points on M9 placed at an assumed bump array of 50 um per rail. The drop of the chip's grid to those points adds to it, so the chip's own grid must fit in what remains of the chip-level limit. The analysis uses 3.5 mW for each 256x128 macro and 2 mW for the 256x64 macro. The kit's Liberty model of the 256x64 gives about 2.3 mW at 800 MHz, which is above the 2 mW used, and the chip's power budget should carry the higher figure. M8 and M9 carry the block's power mesh only.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
+
+Every fourth M7 track, counted from the first track of the M7 grid, is kept free over the whole block for chip-level nets. M7 runs vertically at a 64 nm pitch, so one reserved track falls every 256 nm. The block holds these tracks as routing blockages in its own database and places no wire, via or pin on them. The abstract obstructs M7 over the block but leaves the reserved tracks open, because the chip's router must be able to place its nets on them. The blockages in the block's database, and not the abstract, are therefore what shows the reserved tracks as blockages.
+
+Host
+~~~~
+
+The host pairs the blocks of the two TIDs by sequence number, and an abort word on either TID, in port order, makes it discard every incomplete or unpaired earlier block on both TIDs. The rule and the word formats are given in Fibrolite-NCE Specification, section Output words.

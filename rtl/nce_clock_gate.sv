@@ -1,0 +1,15 @@
+module nce_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .GCLK (gclk),
+    .ENA  (en),
+    .SE   (test_en),
+    .CLK  (clk)
+  );
+
+endmodule
