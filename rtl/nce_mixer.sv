@@ -15,6 +15,7 @@ module nce_mixer #(
 
   localparam int SETS = 12;
   localparam logic signed [15:0] WEIGHT_INITIAL = 16'sd4096;
+  // wide enough for the dot product of up to eight models
   localparam int DOT_WIDTH = 30;
   localparam int TERMS = 7 * MODELS;
   localparam int EARLY_LEVELS = 7;
@@ -116,8 +117,6 @@ module nce_mixer #(
     rate_pipe[1] <= lr;
     for (int k = 2; k <= 4; k++) begin
       set_pipe[k] <= set_pipe[k-1];
-    end
-    for (int k = 2; k <= 4; k++) begin
       bit_pipe[k] <= bit_pipe[k-1];
       rate_pipe[k] <= rate_pipe[k-1];
     end
@@ -159,8 +158,8 @@ module nce_mixer #(
 
   // stage 1: booth terms and carry-save levels
   // Each model gives six booth terms and one vector of the +1 corrections of
-  // negative digits. Five 3:2 levels run here and the rest in stage 2, so
-  // neither stage carries a full multiplier with its carry chain.
+  // negative digits. Seven 3:2 levels run here and the carry-propagate add in
+  // stage 2, so neither stage holds a whole multiplier.
   always_comb begin
     for (int level = 0; level <= EARLY_LEVELS; level++) begin
       for (int k = 0; k < TERMS; k++) begin
@@ -296,7 +295,7 @@ module nce_mixer #(
     for (int i = 0; i < MODELS; i++) begin
       weight_sum[i] = 17'(weight_base[i]) + 17'(delta[i]);
       if (weight_sum[i][16] != weight_sum[i][15]) begin
-        weight_next[i] = {weight_sum[i][16], {15{weight_sum[i][15]}}};
+        weight_next[i] = {weight_sum[i][16], {15{~weight_sum[i][16]}}};
       end else begin
         weight_next[i] = 16'(weight_sum[i]);
       end
@@ -316,7 +315,7 @@ module nce_mixer #(
     end
   end
 
-  // Node and previous base give sets 0 to 11 only.
+  // set range
   always_ff @(posedge clk) begin
     if (!rst && dv) begin
       assert (set < 4'(SETS));
