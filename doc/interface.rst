@@ -190,7 +190,7 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Bits not listed
    * - 0x00
      - ID
      - RO
-     - 0x4E43_0061 (``MODELS`` = 6)
+     - 0x4E43_0051 (``MODELS`` = 5)
      - [31:16] 0x4E43, [15:8] 0, [7:4] ``MODELS``, [3:0] format version 1
    * - 0x04
      - LEARN_RATE

@@ -8,7 +8,7 @@ The engine is one flat block, ``nce``, closed on ASAP7. It stays flat because th
 Models
 ------
 
-The number of context models, ``MODELS``, sets the size of the engine more than anything else. Six are planned, and five to seven are accepted at the same throughput. ``MODELS`` is set after the first placed run to the value that comes nearest 50,000 cells. There are eight macros in every case.
+The number of context models, ``MODELS``, sets the size of the engine more than anything else. Six were planned, and five to seven are accepted at the same throughput. ``MODELS`` is set to the value that comes nearest 50,000 placed standard cells. The first synthesis at ``MODELS`` = 6 gave 79,048 cells, so ``MODELS`` is 5, which drops the order-2 flop table (see the run record of the first synthesis). There are eight macros in every case.
 
 .. list-table::
    :header-rows: 1

@@ -165,7 +165,7 @@ NAME.cfg.hex       LEARN_RATE, BLOCK_SIZE, beats, TID 0 words, TID 1 words,
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--models", type=int, default=6, choices=(5, 6, 7))
+    parser.add_argument("--models", type=int, default=5, choices=(5, 6, 7))
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
     arguments = parser.parse_args()
 

@@ -1,5 +1,5 @@
 module nce #(
-  parameter int MODELS = 6
+  parameter int MODELS = 5
 ) (
   input  logic        clk,
   input  logic        cfg_clk,

@@ -2,7 +2,7 @@ module nce_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MODELS = 6;
+  localparam int MODELS = 5;
   localparam int BEAT_DEPTH = 4096;
   localparam int WORD_DEPTH = 4096;
   localparam int BLOCK_DEPTH = 256;
@@ -317,6 +317,7 @@ module nce_tb;
   longint unsigned accept_cycle [BEAT_DEPTH];
   realtime accept_time [BEAT_DEPTH];
   int held_run = 0;
+  int ready_low_run = 0;
 
   always @(posedge clk) begin
     s_fire = s_axis_tvalid && s_axis_tready;
@@ -328,13 +329,17 @@ module nce_tb;
       if (m_pending && !core_in_reset && (!m_axis_tvalid || {m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== m_held))
         fail($sformatf("m_axis word changed or withdrawn before it was taken: was %019h, now valid %0d %019h",
                        m_held, m_axis_tvalid, {m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata}));
-      if (m_axis_tvalid && m_axis_tready) begin
+      if (m_axis_tvalid && m_axis_tready)
         check_word(int'(m_axis_tid), m_axis_tlast, m_axis_tkeep, m_axis_tdata);
-      end
+
+      // a core held for room has words waiting, and TVALID must not wait for TREADY
+      if (held_run >= 48 && ready_low_run >= 8 && !core_in_reset && !m_axis_tvalid)
+        fail("core held for output room with no word offered on m_axis");
       m_pending = m_axis_tvalid && !m_axis_tready;
       m_held = {m_axis_tid, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
     end
     held_run = s_axis_tvalid && !s_axis_tready ? held_run + 1 : 0;
+    ready_low_run = m_axis_tready ? 0 : ready_low_run + 1;
     if (s_fire && accept_count < BEAT_DEPTH) begin
       accept_cycle[accept_count] = cycle;
       accept_time[accept_count] = $realtime;
@@ -513,6 +518,29 @@ module nce_tb;
       fail($sformatf("read of 0x%02h: %08h response %02b, expected %08h response %02b", address, data, response, expected_data, expected));
   endtask
 
+  // every two cycles after a core reset a step is taken (a base or a drain
+  // step) or counted as starved or held, and a block end drains for at most
+  // a dozen steps
+  longint unsigned release_cycle = 0;
+
+  task automatic check_steps();
+    longint unsigned first;
+    longint unsigned last;
+    int starved;
+    int held;
+
+    first = cycle;
+    read_value(ADDRESS_STARVED, starved);
+    read_value(ADDRESS_HELD, held);
+    last = cycle;
+    if (starved + base_total > (last - release_cycle) / 2 + 1 || held + base_total > (last - release_cycle) / 2 + 1)
+      fail($sformatf("%0d starved and %0d held steps with %0d bases in %0d cycles after reset", starved, held, base_total,
+                     last - release_cycle));
+    if (starved + held + base_total + 12 * block_total + 8 < (first - release_cycle) / 2)
+      fail($sformatf("only %0d starved and %0d held steps with %0d bases in %0d cycles after reset", starved, held, base_total,
+                     first - release_cycle));
+  endtask
+
   task automatic check_statistics(input bit held_zero);
     expect_read(ADDRESS_BASES, base_total, OKAY);
     expect_read(ADDRESS_BLOCKS, block_total, OKAY);
@@ -521,6 +549,7 @@ module nce_tb;
     expect_read(ADDRESS_BYTES1, data_bytes[1], OKAY);
     if (held_zero)
       expect_read(ADDRESS_HELD, 0, OKAY);
+    check_steps();
   endtask
 
   task automatic read_value(input logic [7:0] address, output int value);
@@ -733,6 +762,7 @@ module nce_tb;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    release_cycle = cycle + SYNC_STAGES;
     repeat (4) @(negedge clk);
   endtask
 
@@ -1155,6 +1185,8 @@ module nce_tb;
 
     // an idle core counts starved steps, one every two cycles
     read_value(ADDRESS_STARVED, idle[0]);
+    if (idle[0] > (cycle - release_cycle) / 2 + 1)
+      fail($sformatf("STAT_STARVED reads %0d only %0d cycles after reset", idle[0], cycle - release_cycle));
     read_value(ADDRESS_STARVED, idle[1]);
     if (idle[1] <= idle[0] || idle[1] - idle[0] > 8)
       fail($sformatf("STAT_STARVED went from %0d to %0d over one read", idle[0], idle[1]));
@@ -1265,7 +1297,7 @@ module nce_tb;
   // either clk cycle of a cfg_clk period. every port stays valid through the
   // reset, so the held requests are the accesses in the first cycle after it
   task automatic pulse_reset(input int kind, input bit phase);
-    longint unsigned release_cycle;
+    longint unsigned pin_cycle;
     int first_beat;
     int steps;
     bit aw_done;
@@ -1313,7 +1345,9 @@ module nce_tb;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    release_cycle = cycle;
+    pin_cycle = cycle;
+    if (kind != RESET_CFG)
+      release_cycle = pin_cycle + SYNC_STAGES;
 
     if (kind != RESET_CFG) begin
       first_beat = accept_count;
@@ -1322,9 +1356,9 @@ module nce_tb;
       join_none
       while (accept_count == first_beat)
         @(negedge clk);
-      if (accept_cycle[first_beat] != release_cycle + SYNC_STAGES)
+      if (accept_cycle[first_beat] != pin_cycle + SYNC_STAGES)
         fail($sformatf("first beat after core reset taken %0d cycles after rst_n rose, expected %0d",
-                       accept_cycle[first_beat] - release_cycle, SYNC_STAGES));
+                       accept_cycle[first_beat] - pin_cycle, SYNC_STAGES));
     end
 
     if (kind != RESET_CORE) begin
@@ -1368,7 +1402,7 @@ module nce_tb;
       expect_read(ADDRESS_BLOCK_SIZE, BLOCK_SIZE_RESET, OKAY);
     end
     $display("%s reset at cfg_clk phase %0d, cycle %0d",
-             kind == RESET_CORE ? "core" : kind == RESET_CFG ? "configuration" : "core and configuration", phase, release_cycle);
+             kind == RESET_CORE ? "core" : kind == RESET_CFG ? "configuration" : "core and configuration", phase, pin_cycle);
   endtask
 
   task automatic wait_beats(input int count);
