@@ -193,8 +193,17 @@ module nce_output #(
     always_ff @(posedge clk) begin
       if (push) begin
         buffer_data[write_pointer] <= push_data;
-        buffer_size[write_pointer] <= push_size;
         buffer_close[write_pointer] <= push_close;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int k = 0; k < WORDS; k++) begin
+          buffer_size[k] <= 3'd7;
+        end
+      end else if (push) begin
+        buffer_size[write_pointer] <= push_size;
       end
     end
 

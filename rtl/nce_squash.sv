@@ -3,18 +3,48 @@ module nce_squash (
   output logic        [11:0] p
 );
 
-  localparam logic [11:0] KNOT [33] = '{
-    1, 2, 4, 6, 10, 17, 27, 45,
-    74, 120, 194, 311, 488, 747, 1102, 1546,
-    2048,
-    2550, 2994, 3349, 3608, 3785, 3902, 3976,
-    4022, 4051, 4069, 4079, 4086, 4090, 4092, 4094,
-    4095
-  };
+  // curve knots, knot 32 as the default
+  function automatic logic [11:0] knot(input logic [5:0] position);
+    case (position)
+      6'd0: knot = 12'd1;
+      6'd1: knot = 12'd2;
+      6'd2: knot = 12'd4;
+      6'd3: knot = 12'd6;
+      6'd4: knot = 12'd10;
+      6'd5: knot = 12'd17;
+      6'd6: knot = 12'd27;
+      6'd7: knot = 12'd45;
+      6'd8: knot = 12'd74;
+      6'd9: knot = 12'd120;
+      6'd10: knot = 12'd194;
+      6'd11: knot = 12'd311;
+      6'd12: knot = 12'd488;
+      6'd13: knot = 12'd747;
+      6'd14: knot = 12'd1102;
+      6'd15: knot = 12'd1546;
+      6'd16: knot = 12'd2048;
+      6'd17: knot = 12'd2550;
+      6'd18: knot = 12'd2994;
+      6'd19: knot = 12'd3349;
+      6'd20: knot = 12'd3608;
+      6'd21: knot = 12'd3785;
+      6'd22: knot = 12'd3902;
+      6'd23: knot = 12'd3976;
+      6'd24: knot = 12'd4022;
+      6'd25: knot = 12'd4051;
+      6'd26: knot = 12'd4069;
+      6'd27: knot = 12'd4079;
+      6'd28: knot = 12'd4086;
+      6'd29: knot = 12'd4090;
+      6'd30: knot = 12'd4092;
+      6'd31: knot = 12'd4094;
+      default: knot = 12'd4095;
+    endcase
+  endfunction
 
   // outputs at the clamp limits (x = 2047 and x = -2047)
-  localparam logic [11:0] HIGHEST = KNOT[31] + 12'((19'(KNOT[32] - KNOT[31]) * 19'd127) >> 7);
-  localparam logic [11:0] LOWEST = KNOT[0] + 12'((19'(KNOT[1] - KNOT[0]) * 19'd1) >> 7);
+  localparam logic [11:0] HIGHEST = knot(6'd31) + 12'((19'(knot(6'd32) - knot(6'd31)) * 19'd127) >> 7);
+  localparam logic [11:0] LOWEST = knot(6'd0) + 12'((19'(knot(6'd1) - knot(6'd0)) * 19'd1) >> 7);
 
   logic        [4:0]  index;
   logic        [6:0]  fraction;
@@ -26,8 +56,8 @@ module nce_squash (
   // interpolation on the low 12 bits of x
   assign index = {~x[11], x[10:7]};
   assign fraction = x[6:0];
-  assign base = KNOT[6'(index)];
-  assign next = KNOT[6'(index) + 6'd1];
+  assign base = knot(6'(index));
+  assign next = knot(6'(index) + 6'd1);
   assign slope = 9'(next - base);
   assign curve = 12'(({base, 7'd0} + 19'(slope) * 19'(fraction)) >> 7);
 

@@ -94,14 +94,14 @@ module nce_table #(
   logic [7:0]        pending_row;
   logic [11:0]       predict_first;
   logic [11:0]       predict_second;
-  logic [MACROS-1:0][255:0] row_valid;
+  logic [MACROS*256-1:0] row_valid;
 
   assign read_bank = (MACROS == 2) ? bank : 1'b0;
   assign start = rd_valid && first;
 
   // forwarding and flag decode for the next cycle
   assign match = lookup_valid && row == lookup_row && read_bank == lookup_bank;
-  assign flag = row_valid[read_bank][row];
+  assign flag = row_valid[{read_bank, row}];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -216,7 +216,7 @@ module nce_table #(
     if (rst || phase_a && start) begin
       row_valid <= '0;
     end else if (!phase_a && pending_write) begin
-      row_valid[pending_bank][pending_row] <= 1'b1;
+      row_valid[{pending_bank, pending_row}] <= 1'b1;
     end
   end
 
