@@ -58,6 +58,8 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +case=short_blocks +seed=3",
+      "+test=stalls +case=block_size +seed=4",
       "+test=homopolymer",
       "+test=short_blocks",
       "+test=block_size",

@@ -1,0 +1,8 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# clock trunks run on m5 to m7
+set_wire_rc -clock -layer M5
+
+# the platform gives the power mesh layers no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

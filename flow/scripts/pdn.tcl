@@ -1,0 +1,37 @@
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# strap positions
+# the m5 straps and the via stacks from m5 to m8 stand on the second m7 track after each reserved one, so no supply shape touches a reserved track
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M7]] getGridX]
+set period [expr {4 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+set stack_x [expr {[lindex $tracks 2] + $period * int(ceil(double([$core xMin] + $dbu - [lindex $tracks 2]) / $period))}]
+set m5_offset [expr {double($stack_x - [$core xMin]) / $dbu}]
+set m5_pitch [expr {21.0 * $period / $dbu}]
+set m5_spacing [expr {double($period) / $dbu - 0.120}]
+
+# core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro grid
+# m5 straps cross each macro's m4 supply pins
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
+  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+add_pdn_connect -grid macros -layers {M4 M5}
