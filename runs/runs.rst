@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the SS corner (0.63 V, 100 C) with the parasitics of the stage named, hold at FF after the tree. A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - r01
+     - 888a777, MODELS = 6
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,539
+     - 79,048
+   * - r02
+     - 9683c84, MODELS = 5
+     - global placement
+     - +109.5
+     - 0
+     - \-
+     - \-
+     - \-
+     - 8,986
+     - 65,790
+
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``.
