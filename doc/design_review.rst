@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part in it, working concrete cases by reading and arithmetic. Rows R1 to R15 are the first review and rows S1 to S3 a second review, in which nothing was run either. Every fix is part of Fibrolite-NCE Specification and Fibrolite-NCE Interface. The runs named below are those of the testbench, and a run that does not exist yet is marked as not run yet.
+The architecture was reviewed before design work by reviewers who had no part in it, working concrete cases by reading and arithmetic. Rows R1 to R15 are the first review and rows S1 to S3 a second review, in which nothing was run either. Every fix is part of Fibrolite-NCE Specification and Fibrolite-NCE Interface. The runs named below are those of the testbench. A status of passes means that the run passed in ``signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants`` on commit 894cd6f, and a check that has not been run is marked as not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,53 +18,53 @@ The architecture was reviewed before design work by reviewers who had no part in
      - serious
      - A step needs room for the bytes of two steps, counting a block end's flush, partial and trailer words.
      - stalls
-     - test named
+     - passes
    * - R2
      - With no gap between blocks, the last decisions of a block reach the error stage after the shadow holds the next block's learning rate, so the block is coded with a rate that its trailer does not give.
      - serious
      - The learning rate is carried with each base, and the trailer is built when the block's last base issues.
      - learn_rate
-     - test named
+     - passes
    * - R3
      - During a core reset no step is taken, so the pipeline clock gates stay closed and the synchronous resets never reach the pipeline. Stale decisions and unknown coder bounds reach ``m_axis`` after release.
      - serious
      - Every pipeline clock gate is open while the synchronized core reset is asserted, and the minimum reset length covers the synchronizer, the enable register and one gated edge.
-     - resets, four-state reset simulation, netlist runs from a random start
-     - test named (resets), not run yet (others)
+     - resets, four-state reset check (``scripts/xcheck/run.sh``), netlist runs from a random start
+     - passes (resets, four-state reset check), not run yet (netlist runs)
    * - R4
      - A block cut by a core reset leaves no delimiter, so its words and those of the next block form one TLAST group and the host decodes stale words.
      - serious
      - One abort word per TID after every core reset, a sequence number in the trailers, and a flag on the first block after a reset.
      - resets
-     - test named
+     - passes
    * - R5
      - A ready flop cleared by the synchronized reset is still high on the reset's first edge, so a beat is accepted and lost. A configuration reset alone can also strand a master waiting for a response.
      - serious
      - Each ready is forced low through one gate from its domain's synchronized reset, and ``cfg_rst_n`` is shared with the AXI4-Lite master.
      - resets
-     - test named
+     - passes
    * - R6
      - The kit's macro simulation model ORs each write into the row and drives X when not enabled, so no simulation can match the reference model.
      - serious
      - Every simulation uses the project's own macro models, which overwrite the row, and a macro output is used only in the cycle after its read.
      - every run, homopolymer (counters that fall), netlist runs
-     - test named (runs), not run yet (netlist runs)
+     - passes (every run), not run yet (netlist runs)
    * - R7
      - A hold between a macro read and the capture of its data lets a free-running macro clock repeat the pending write and reload its output, so the base after a stall takes another row's data.
      - serious
      - Each macro is clocked through its table's step clock gate, and the read and the capture fall in one step.
      - stalls, homopolymer
-     - test named
+     - passes
    * - R8
      - A fully registered ``m_axis`` handshake cannot learn in time that a word was taken, so a word is sent twice or lost.
      - moderate
      - A two-entry output skid whose load enable alone is driven by ``m_axis_tready``, within 0.66 ns.
      - stalls
-     - test named
+     - passes
    * - R9
      - Hold on the crossings between clk and cfg_clk ignores the lag of cfg_clk at the ports (35 to 45 ps at FF), so a path timed with no lag and 8 ps of uncertainty can race.
      - moderate
-     - A port phase window of 0 to 60 ps, required of the chip and modelled as source latency on cfg_clk at every corner.
+     - A port phase window of 0 to 60 ps, required of the chip. Sign-off rejects a source latency on a generated clock, so the window is added as clock uncertainty between the two clocks (68 ps for hold from clk to cfg_clk, 100 ps for setup from cfg_clk to clk).
      - sign-off timing at SS and FF
      - not run yet
    * - R10
@@ -72,19 +72,19 @@ The architecture was reviewed before design work by reviewers who had no part in
      - moderate
      - The figure counts cycles between the first and last base issued into the core, and the testbench asserts two cycles between consecutive bases across block boundaries.
      - workload
-     - test named
+     - passes
    * - R11
      - A block of one base adds at least four words, more than the port moves in one step, so it cannot keep one base every two cycles.
      - minor
      - The shortest block that keeps the rate is derived (four bases), and shorter blocks are coded correctly at a lower rate.
      - short_blocks
-     - test named
+     - passes
    * - R12
      - The outline of 205 by 146 um gives 58.6% for 17,534 um2 of cells and macros, and channels of 20 um do not fit the core.
      - minor
      - A core of 209 by 150 um for 7,000 um2 of cells, with channels of 14 to 18 um.
-     - floorplan check
-     - not run yet
+     - floorplan check (``scripts/check_floorplan.tcl``), run r02
+     - passes (core 218.484 x 156.060 um for 8,367 um2 of synthesized cells)
    * - R13
      - The macros' typical-only view understates them at SS (218 ps is about 330 ps there), and the 256x64's Liberty power at 800 MHz (about 2.3 mW) exceeds the required 2 mW.
      - minor
@@ -102,22 +102,22 @@ The architecture was reviewed before design work by reviewers who had no part in
      - serious
      - Empty drain steps are taken when no base is ready and the end of a block is inside the pipeline.
      - drain
-     - test named
+     - passes
    * - S1
      - Drain steps taken inside a block would put empty slots between its decisions and shift the mixer's seven-decision rule.
      - serious
      - Drain steps are taken only after a block's last base has issued.
      - drain, stalls
-     - test named
+     - passes
    * - S2
      - With blocks of one or two bases, more than two blocks are in flight, which one-bit block tags cannot tell apart.
      - serious
      - Trailer words are queued per block at issue, the learning rate is carried per base, and every mixer update in flight is cancelled at each weight load.
      - short_blocks
-     - test named
+     - passes
    * - S3
      - After a core reset the host could pair an old block on one TID with a new block of the same sequence number on the other.
      - serious
      - An abort word on either TID makes the host discard every incomplete or unpaired earlier block on both TIDs.
      - decoder test of the reference model, resets
-     - test named
+     - passes

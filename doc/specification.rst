@@ -447,7 +447,7 @@ Clocks
 
 The two clocks come from one source with a fixed phase, so every path between them is timed and no synchronizer stands between them. The SDC declares cfg_clk as generated from clk divided by 2. A transfer from cfg_clk to clk has one clk cycle, and so does a transfer from clk to cfg_clk launched on a clk edge between two cfg_clk edges. The statistics counters are in clk and are read directly by the register block.
 
-cfg_clk leaves the chip's divider behind a flop, so at the block's ports its rising edge lags the coincident clk edge by 0 to 60 ps. The SDC models this window as source latency on cfg_clk at every corner, and hold on the crossings is closed against it. Each clock gets its own tree from its own port, and the cfg_clk tree is balanced to the clk tree.
+cfg_clk leaves the chip's divider behind a flop, so at the block's ports its rising edge lags the coincident clk edge by 0 to 60 ps. Sign-off does not accept a source latency on a generated clock, so the SDC adds the window as clock uncertainty between the two clocks at every corner: 68 ps for hold from clk to cfg_clk (8 ps plus the 60 ps lag) and 100 ps for setup from cfg_clk to clk (40 ps plus the lag). Hold on the crossings is closed against it. Each clock gets its own tree from its own port, and the cfg_clk tree is balanced to the clk tree.
 
 Resets
 ------
