@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds views signoff ci-flow check-floorplan
+.PHONY: synth floorplan place cts route final gds views signoff ci-flow check-floorplan model-test bench xcheck scan-check ci
 
 synth:
 	$(ORFS) synth
@@ -61,3 +61,23 @@ check-floorplan:
 	NCE_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	NCE_RESULTS=$(RESULTS) NCE_BAD_INPUT=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
 		test $$? -ne 0 || { echo "check-floorplan: the deliberately wrong placement passed" >&2; exit 1; }
+
+# reference model and its cases
+model-test:
+	python3 model/test_model.py
+
+# sign-off of the sources: design, bench, coverage and mutants
+bench:
+	signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants
+
+# four-state reset check, then its run on a broken copy
+xcheck:
+	scripts/xcheck/run.sh
+	scripts/xcheck/run.sh --self-test
+
+# scan shift through every chain of the placed netlist, then its run on a chain with one link tied off
+scan-check:
+	scripts/scan/run.sh $(RESULTS)/3_3_place_gp.odb
+	scripts/scan/run.sh --self-test $(RESULTS)/3_3_place_gp.odb
+
+ci: model-test bench xcheck ci-flow scan-check
