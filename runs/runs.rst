@@ -36,5 +36,15 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - \-
      - 8,986
      - 65,790
+   * - r03
+     - ec67d13, MODELS = 5
+     - global placement (``make ci-flow``)
+     - +131.6
+     - 0
+     - \-
+     - \-
+     - \-
+     - see record
+     - see record
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``.
