@@ -66,12 +66,29 @@ def homopolymer_case():
     return Case("homopolymer", [runs, alternating, stepped[:550]], seed=2)
 
 
+# The last base of the first block and base `offset` of the second share
+# their context up to `order` only, and no earlier base of the second block
+# reads that row, which must then read as empty. Base `offset` is an A, so a
+# wrong first-decision probability reaches the flush bytes.
+def seam_blocks(rng, offset, order):
+    opening = [rng.randrange(1, 4)] + random_bases(rng, offset - 1)
+    before = opening + [rng.randrange(4)]
+    if order < 20:
+        before = [rng.randrange(1, 4)] + [0] * (order - offset) + before
+    return [before, opening + [0] + random_bases(rng, 1)]
+
+
 def short_blocks_case():
     rng = random.Random(3)
     packets = [random_bases(rng, length) for _ in range(3) for length in (1, 2, 3, 4, 5)]
     packets += [[0, 0], [0], [0] * 200]
     packets += [random_bases(rng, rng.randint(1, 3)) for _ in range(8)]
     packets.append(random_bases(rng, 300))
+
+    # block seams
+    for offset in (1, 2, 3):
+        for order in (4, 8, 12, 16, 20):
+            packets += seam_blocks(rng, offset, order)
     return Case("short_blocks", packets, seed=3)
 
 

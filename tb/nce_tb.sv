@@ -1447,9 +1447,9 @@ module nce_tb;
     wait_beats(beat_total / 3);
     pulse_reset(RESET_CFG, 1'b1);
     wait_beats(beat_total / 4);
-    pulse_reset(RESET_BOTH, 1'b1);
-    wait_beats(beat_total / 3);
     pulse_reset(RESET_BOTH, 1'b0);
+    wait_beats(beat_total / 3);
+    pulse_reset(RESET_BOTH, 1'b1);
 
     // a configuration reset in the last stream, which must complete
     wait_beats(beat_total / 2);
