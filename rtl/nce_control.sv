@@ -86,6 +86,13 @@ module nce_control #(
     end
   end
 
+  // drain steps only between blocks
+  always_ff @(posedge clk) begin
+    if (!rst && take && !base_valid) begin
+      assert (!block_open);
+    end
+  end
+
   // block length
   assign first = ~block_open;
   assign count_now = first ? 25'd1 : base_count + 25'd1;
