@@ -107,7 +107,7 @@ The architecture was reviewed before design work by reviewers who had no part in
      - Drain steps taken inside a block would put empty slots between its decisions and shift the mixer's seven-decision rule.
      - serious
      - Drain steps are taken only after a block's last base has issued.
-     - drain, stalls
+     - drain, stalls, and an assertion in ``nce_control`` that a step without a base is taken only while no block is open (seen to fire on a copy that arms the drain after every base)
      - passes
    * - S2
      - With blocks of one or two bases, more than two blocks are in flight, which one-bit block tags cannot tell apart.
