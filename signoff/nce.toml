@@ -1,4 +1,4 @@
-include = "signoff/nce.limits.toml"
+include = ["signoff/nce.limits.toml", "signoff/nce.power.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk", "cfg_clk"]]
