@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds views signoff ci-flow check-floorplan model-test bench xcheck scan-check ci
+.PHONY: synth floorplan place cts route final gds views signoff ci-flow check-floorplan model-test bench xcheck scan-check ci power-sources eco
 
 synth:
 	$(ORFS) synth
@@ -40,8 +40,21 @@ views: final
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/views/
 	cp $(RESULTS)/nce.lef $(RESULTS)/nce_typ.lib build/views/
 
-signoff: final
-	signoff run signoff/nce.toml
+# renames nets that carry an instance's name, which the written netlist cannot hold
+eco: final
+	NCE_DB_IN=$(RESULTS)/6_final.odb NCE_DB_OUT=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit flow/scripts/eco_names.tcl
+
+# the sign-off command, then the project's own checks; every one runs, and any failure fails the target
+signoff: eco
+	status=0; \
+	signoff run signoff/nce.toml || status=1; \
+	NCE_DB=$(RESULTS)/7_eco.odb NCE_REPORT=build/rule_check.rpt openroad -no_init -no_splash -exit scripts/rule_check.tcl || status=1; \
+	NCE_DB=$(RESULTS)/7_eco.odb NCE_SPEF=$(RESULTS)/6_final.spef openroad -no_init -no_splash -exit scripts/measure_clock.tcl || status=1; \
+	NCE_DB=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit scripts/measure_cells.tcl || status=1; \
+	NCE_DB=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit scripts/measure_pins.tcl || status=1; \
+	scripts/scan/run.sh $(RESULTS)/7_eco.odb || status=1; \
+	scripts/xcheck/run.sh || status=1; \
+	exit $$status
 
 # ci: synthesis through global placement, then the log checks, the early sign-off and the floorplan check
 ci-flow:
@@ -81,3 +94,7 @@ scan-check:
 	scripts/scan/run.sh --self-test $(RESULTS)/3_3_place_gp.odb
 
 ci: model-test bench xcheck ci-flow scan-check
+
+# bump source points for the static drop analysis, from the power grid
+power-sources:
+	NCE_DB=$(RESULTS)/2_4_floorplan_pdn.odb NCE_OUT=signoff/nce.power.toml openroad -no_init -no_splash -exit scripts/power_sources.tcl

@@ -55,7 +55,7 @@ export POST_GLOBAL_PLACE_TCL = $(NCE_SCRIPTS)/report_placed.tcl
 export PRE_DETAIL_PLACE_TCL = $(NCE_SCRIPTS)/padding.tcl
 
 # clock tree
-export PRE_CTS_TCL = $(NCE_SCRIPTS)/padding.tcl
+export PRE_CTS_TCL = $(NCE_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -66,6 +66,9 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/padding.tcl
 export OR_SEED = 7
+
+# final report
+export POST_FINAL_REPORT_TCL = $(NCE_SCRIPTS)/final_timing.tcl
 
 # run time
 export SKIP_REPORT_METRICS = 1

@@ -5,7 +5,7 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/nce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nce/base/6_final.odb"
+odb = "build/flow/results/asap7/nce/base/7_eco.odb"
 gds = "build/flow/results/asap7/nce/base/6_final.gds"
 
 [[macro]]
@@ -43,3 +43,18 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.375]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where a scan chain passes from the cfg_clk registers to the clk registers"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]"]
+reason = "every word carries at least its first byte: data, partial, trailer and abort words alike"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[3]"]
+reason = "registers are whole words, so the byte offset is ignored, and no writable register has bits 31 to 24"
