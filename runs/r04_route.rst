@@ -15,7 +15,9 @@ The r03 placement (RTL of commit ec67d13, ``MODELS`` = 5) was carried through de
    RULE padding 0
    RULE reserved_m7 0
    RULE clock_layers 139
-   fail hold/func/FF: -0.015357 ns (at least 0), stats/stat_blocks[30]$_SDFF_PP0_/QN to regs/s_axil_rdata[30]$_SDFFCE_PP0P_/D; 29 of 18874 endpoints miss
+   fail hold/func/FF: -0.022074 ns (at least 0), stats/stat_blocks[30]$_SDFF_PP0_/QN to regs/s_axil_rdata[30]$_SDFFCE_PP0P_/D; 33 of 18874 endpoints miss
+   fail drop/VDD: 5.6126 % (at most 3), 39.3 mV at table20/bank_macro[1].wide.sram/ram (211.928, 115.296)
+   fail drop/VSS: 6.924 % (at most 3), 48.5 mV at clkbuf_0_clock_coder1 (109.134, 13.5)
    fail rule/M6.W.2: 136 of 'Max. vertical width of M6 : 640nm' at (137.10, 89.48) in nce ... stock blocks have none
 
 .. list-table::
@@ -59,11 +61,12 @@ The r03 placement (RTL of commit ec67d13, ``MODELS`` = 5) was carried through de
 
 Global routing had no overflow, with 32.8% of M2, 26.7% of M3, 15.0% of M4 and 4.5% of M5 in use. Detailed routing took 64 minutes and ended with no marker of the router and no antenna violation, 336,415 um of wire and 720,668 vias. Clock skew from ``scripts/measure_clock.tcl`` with the extracted parasitics is 72.8 ps at SS and 69.3 ps at FF, with clk insertion delays of 315 to 388 ps at SS and 179 to 248 ps at FF. The macros' mean clock arrival is 366 ps at SS against 353 ps for the registers.
 
-The sign-off command was run on this layout by group, not as one whole run. Placement, grid, macros, size, crossings, corners and electrical passed, and setup passed in both modes at every corner. It found these misses, which are the next work:
+The sign-off command was run on this layout by group, not as one whole run, with ``7_eco.odb`` as the database. Placement, grid, macros, routing, size, structure, crossings, equivalence, LVS (metal traced to the cells' pins, since ASAP7 has no LVS deck), corners, parasitics, electrical, clocks, SDC, constraints, exceptions and power (71.6 mW on the workload run) passed, and setup passed in both modes at every corner. It found these misses, which are the next work:
 
-* Hold at FF misses by up to 22.1 ps on 29 paths from clk registers to cfg_clk registers (statistics into the AXI4-Lite read data), which carry the 68 ps of inter-clock hold uncertainty. The cfg_clk chain was balanced with placement parasitics, and the extracted clk tree came out about 54 ps faster, so cfg_clk now lags clk by about 50 ps at SS and 30 ps at FF. The next run balances it after global routing.
+* Static drop is 5.61% on VDD (39.3 mV, at the second T20 macro) and 6.92% on VSS (48.5 mV, near the coder 1 clock root) against 3%. Each assumed bump is fed at one point of a 1.6 um M9 strap and the M8 and M9 straps stand 21.6 um apart, so the next grid needs wider or denser upper straps and feed points over each bump's pad.
+* Hold at FF misses by up to 22.1 ps on 33 endpoints (6.1 ps on 7 at TT) from clk registers to cfg_clk registers (statistics into the AXI4-Lite read data), which carry the 68 ps of inter-clock hold uncertainty. The cfg_clk chain was balanced with placement parasitics, and the extracted clk tree came out about 54 ps faster, so cfg_clk now lags clk by about 50 ps at SS and 30 ps at FF. The next run balances it after global routing.
 * The clock-layer rule counts 139 wires on M2 to M4 on 30 clock nets that drive clock buffers or clock gates, up to 59 um long. The global router's clock layer range (M5 to M7) did not keep these nets off M4. The other global router of OpenROAD kept them on M5 to M7 in a trial but left an overflow of 17, so it needs a detailed-route trial first.
 * The KLayout deck finds 136 markers of M6.W.2 (maximum vertical M6 width 640 nm) at the M6 pads of the M5 to M8 supply via stacks.
 * The delay buffers at the cfg_clk port and their nets had the same names, so the written netlist could not be read and the SPEF reader dropped those 13 nets. ``flow/scripts/post_cts.tcl`` now names them apart, and ``flow/scripts/eco_names.tcl`` renames the nets of this database (13 nets) as a scripted ECO into ``7_eco.odb``, which sign-off reads.
 
-Not run on this layout: gate-level simulation, equivalence, LVS and power in full. The flow's own drop report (24.9% on VDD, 25.7% on VSS) uses its default feed points and is not the sign-off analysis.
+Not run on this layout: gate-level simulation and the RTL-to-netlist check. The flow's own drop report (24.9% on VDD, 25.7% on VSS) uses its default feed points and is not the sign-off analysis.

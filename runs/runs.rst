@@ -44,7 +44,17 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - \-
      - \-
      - \-
-     - see record
-     - see record
+     - 9,776 (placer)
+     - \-
+   * - r04
+     - ec67d13, MODELS = 5
+     - GDS (``make final``), sign-off by group
+     - +56.0
+     - 0
+     - -22.1
+     - 0
+     - 0 router, 136 KLayout
+     - 9,499
+     - 69,819
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``.

@@ -4,29 +4,31 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 
 <img src="runs/r02_placed.png" width="420" alt="placed layout, units coloured">
 
-**Status: not signed off.** The design has been carried through global placement (run r02). Clock tree, routing, GDS and the full `signoff run` have not been run to completion yet, and RTL freeze has not been declared.
+**Status: not signed off.** The design has been carried once through clock tree, routing and GDS (run r04), and the sign-off command has been run on that layout by group. Hold at FF, static IR drop, the clock-layer rule and one DRC rule still miss (see `signoff/pending`). The whole `signoff run` in one pass and `make signoff` from a clean checkout have not been run, and RTL freeze has not been declared.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | WNS +109.5 ps, TNS 0, placement parasitics, ideal clocks | r02 |
-| Hold at FF | 8 ps uncertainty | not measured (no clock tree yet) | |
-| Configuration clock | clk / 2, synchronous | generated clock in `flow/constraints/func.sdc` | |
-| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops; shift simulation not run yet | r02 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +56.0 ps, TNS 0, extracted, both modes and corners pass in sign-off | r04 |
+| Hold at FF | 8 ps uncertainty | -22.1 ps on 33 clk to cfg_clk endpoints (sign-off `slack`); all other hold met | r04 |
+| Configuration clock | clk / 2, synchronous | generated clock; cfg_clk tree mean 405 ps against clk 353 ps at SS | r04 |
+| Clock skew | at most 80 ps | 72.8 ps at SS, 69.3 ps at FF (`scripts/measure_clock.tcl`) | r04 |
+| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes on the placed netlist | r03 |
 | Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | bench, workload run |
-| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained; slack not signed off | |
-| SLVT share | at most 28% of cells | 18.1% | r02 |
-| Outline | rectangle 1.4:1, 56% utilization | core 218.484 x 156.060 um, 56.02% at the floorplan, 57.25% placed | r02 |
-| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan), `scripts/measure_pins.tcl` passes | r02 |
-| Size | about 50,000 standard cells | 65,790 placed at MODELS = 5 | r02 |
-| Signal layers | M1 to M7, M8 and M9 for power | MAX_ROUTING_LAYER M7; not routed yet | |
-| Static IR drop | 3% per rail | not analyzed yet | |
-| Clock routing above leaf level | M5 to M7 | not routed yet | |
-| Padding | one site each side of flops and cells with five or more signal pins | applied in placement; rule count needs a routed database | |
-| Reserved M7 tracks | every fourth track free | 866 routing obstructions; 0 violations on the power grid | r02 |
+| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r04 |
+| SLVT share | at most 28% of cells | 19.6% | r04 |
+| Outline | rectangle 1.4:1, 56% utilization | core 218.862 x 156.330 um, 56.03% at the floorplan, 58.55% routed | r03, r04 |
+| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan), `scripts/measure_pins.tcl` passes | r04 |
+| Size | about 50,000 standard cells | 69,819 routed at MODELS = 5 | r04 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r04 |
+| Static IR drop | 3% per rail | VDD 5.61%, VSS 6.92% at 71.6 mW (sign-off `ir`, bumps every 50 um) | r04 |
+| Clock routing above leaf level | M5 to M7 | 139 wires on M2 to M4 (`scripts/rule_check.tcl`) | r04 |
+| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r04 |
+| Reserved M7 tracks | every fourth track free | 0 violations over 867 tracks | r04 |
+| DRC | kit deck clean | 136 markers of M6.W.2 at supply via stacks | r04 |
 
-Figures come from commit `9683c84` and later (see `runs/runs.rst`).
+Figures come from the layout of commit `ec67d13` (runs r03 and r04, see `runs/runs.rst`); the bench figures from the current commit.
 
 ## Layout
 
@@ -56,4 +58,4 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-Clock tree, routing, GDS, hand-off views, the full sign-off run in both modes, the scan shift simulation, IR drop and the three rule counts on a routed database are not done yet. The cell count is above the planned 50,000 even at MODELS = 5 (see `runs/r01_synth_models6.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+Hold at FF on the clk to cfg_clk paths, the clock-layer rule and the M6 width rule miss on the first routed layout, with their causes in `runs/r04_route.rst`. The static drop is twice the limit. Equivalence, LVS, routing, structure and crossings passed on that layout, but gate-level simulation, the RTL-to-netlist check, the hand-off views and a whole sign-off run from a clean checkout have not been run. The cell count is above the planned 50,000 even at MODELS = 5 (see `runs/r01_synth_models6.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
