@@ -65,8 +65,8 @@ The architecture was reviewed before design work by reviewers who had no part in
      - Hold on the crossings between clk and cfg_clk ignores the lag of cfg_clk at the ports (35 to 45 ps at FF), so a path timed with no lag and 8 ps of uncertainty can race.
      - moderate
      - A port phase window of 0 to 60 ps, required of the chip. Sign-off rejects a source latency on a generated clock, so the window is added as clock uncertainty between the two clocks (68 ps for hold from clk to cfg_clk, 100 ps for setup from cfg_clk to clk).
-     - sign-off timing at SS and FF
-     - not run yet
+     - sign-off timing at SS and FF, run r04
+     - fails: hold at FF misses by 22.1 ps on 33 clk to cfg_clk endpoints, listed as pending
    * - R10
      - A throughput figure counted at the ``s_axis`` handshake cannot see lost steps. A design that loses 8 steps at each block boundary prints 1,989 against the limit of 2,000.
      - moderate
@@ -90,13 +90,13 @@ The architecture was reviewed before design work by reviewers who had no part in
      - minor
      - The read path is designed for 330 ps with a 10% derate, macro figures are marked as estimates, and the IR analysis uses the required powers with the Liberty figure given for integration.
      - sign-off timing of the read path, reported against 330 ps
-     - not run yet
+     - setup passes at SS with the 10% macro derate (r04); the read path's margin against 330 ps is not reported yet
    * - R14
      - The requirements ask for an abstract that shows the reserved tracks as blockages, while the abstract leaves them open.
      - moderate
      - None to the design. The block holds the tracks as routing blockages in its own database, and the abstract leaves them open for the chip's router, as Fibrolite-NCE Interface, section Integration notes, states.
      - rule check, check of the abstract's M7 obstruction
-     - not run yet
+     - rule check passes (0 of 867 tracks touched, r04); the abstract is not built yet
    * - R15
      - With steps taken only when a base is ready, the last block of a stream never reaches the port when the input stops after its TLAST.
      - serious
