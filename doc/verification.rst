@@ -191,6 +191,6 @@ The following are not verified yet:
 
 * gate-level simulation of the testbench on the synthesized and final netlists from random start states
 * the scan shift simulation on the final netlist, since ``scripts/scan/run.sh`` has so far shifted its pattern only through the chains of the placed database, before clock tree synthesis and routing
-* sign-off timing in both modes at the slow and fast corners with extracted parasitics
+* sign-off timing is met for setup in both modes at every corner on the first routed layout (run r04), but hold at FF misses on the clk to cfg_clk paths, so timing is not verified
 
-Timing so far comes from placement with ideal clocks and is an estimate.
+Macro timing rests on typical-only views and is an estimate.
