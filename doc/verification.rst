@@ -190,7 +190,6 @@ Not verified yet
 The following are not verified yet:
 
 * gate-level simulation of the testbench on the synthesized and final netlists from random start states
-* the scan shift simulation on the final netlist, since ``scripts/scan/run.sh`` has so far shifted its pattern only through the chains of the placed database, before clock tree synthesis and routing
 * sign-off timing is met for setup in both modes at every corner on the first routed layout (run r04), but hold at FF misses on the clk to cfg_clk paths, so timing is not verified
 
-Macro timing rests on typical-only views and is an estimate.
+``scripts/scan/run.sh`` shifted its pattern through all 16 chains of the routed database of run r04 (``SCAN PASS``, chains of 557 and 558 flops). Macro timing rests on typical-only views and is an estimate.

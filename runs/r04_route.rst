@@ -69,4 +69,4 @@ The sign-off command was run on this layout by group, not as one whole run, with
 * The KLayout deck finds 136 markers of M6.W.2 (maximum vertical M6 width 640 nm) at the M6 pads of the M5 to M8 supply via stacks.
 * The delay buffers at the cfg_clk port and their nets had the same names, so the written netlist could not be read and the SPEF reader dropped those 13 nets. ``flow/scripts/post_cts.tcl`` now names them apart, and ``flow/scripts/eco_names.tcl`` renames the nets of this database (13 nets) as a scripted ECO into ``7_eco.odb``, which sign-off reads.
 
-Not run on this layout: gate-level simulation and the RTL-to-netlist check. The flow's own drop report (24.9% on VDD, 25.7% on VSS) uses its default feed points and is not the sign-off analysis.
+``scripts/scan/run.sh`` passed on the routed database (16 chains of 557 and 558 flops). Not run on this layout: gate-level simulation and the RTL-to-netlist check. The flow's own drop report (24.9% on VDD, 25.7% on VSS) uses its default feed points and is not the sign-off analysis.

@@ -14,7 +14,7 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 | Hold at FF | 8 ps uncertainty | -22.1 ps on 33 clk to cfg_clk endpoints (sign-off `slack`); all other hold met | r04 |
 | Configuration clock | clk / 2, synchronous | generated clock; cfg_clk tree mean 405 ps against clk 353 ps at SS | r04 |
 | Clock skew | at most 80 ps | 72.8 ps at SS, 69.3 ps at FF (`scripts/measure_clock.tcl`) | r04 |
-| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes on the placed netlist | r03 |
+| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes on the routed netlist | r04 |
 | Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | bench, workload run |
 | Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r04 |
 | SLVT share | at most 28% of cells | 19.6% | r04 |
