@@ -190,6 +190,7 @@ Not verified yet
 The following are not verified yet:
 
 * gate-level simulation of the testbench on the synthesized and final netlists from random start states
+* input starvation at each of a block's first eight bases by a directed sweep; the testbench starves the input at beat boundaries, which fall at random offsets in the blocks of the random and short_blocks cases, and the drain assertion in ``nce_control`` covers the rule that the sweep would test
 * sign-off timing is met for setup in both modes at every corner on the first routed layout (run r04), but hold at FF misses on the clk to cfg_clk paths, so timing is not verified
 
 ``scripts/scan/run.sh`` shifted its pattern through all 16 chains of the routed database of run r04 (``SCAN PASS``, chains of 557 and 558 flops). Macro timing rests on typical-only views and is an estimate.
