@@ -34,25 +34,45 @@ final:
 gds:
 	$(ORFS) gds
 
-views: final
-	$(ORFS) generate_abstract
-	mkdir -p build/views
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc build/views/
-	cp $(RESULTS)/nce.lef $(RESULTS)/nce_typ.lib build/views/
+# hand-off views: layout, netlist, parasitics and constraints of record, an abstract with the reserved M7 tracks open, and a timing model
+# a corner, each in a session of its own
+VIEWS = build/views
 
-# renames nets that carry an instance's name, which the written netlist cannot hold
+views: eco
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/nce.gds
+	cp $(FINAL)/6_final.v $(VIEWS)/nce.v
+	cp $(FINAL)/6_final.spef $(VIEWS)/nce.spef
+	cp flow/constraints/func.sdc $(VIEWS)/nce.sdc
+	NCE_DB=$(FINAL)/6_final.odb NCE_OUT=$(VIEWS) openroad -no_init -no_splash -exit flow/scripts/views.tcl
+	NCE_DB=$(FINAL)/6_final.odb NCE_LEF=$(VIEWS)/nce.lef openroad -no_init -no_splash -exit scripts/check_abstract.tcl
+	NCE_DB=$(FINAL)/6_final.odb NCE_LEF=$(VIEWS)/nce.lef NCE_BAD_INPUT=1 openroad -no_init -no_splash -exit scripts/check_abstract.tcl; \
+		test $$? -ne 0 || { echo "views: the abstract check passed a full M7 obstruction" >&2; exit 1; }
+	for corner in slow fast typ; do \
+		NCE_CORNER=$$corner NCE_DB=$(CURDIR)/$(FINAL)/6_final.odb NCE_SPEF=$(CURDIR)/$(FINAL)/6_final.spef \
+		NCE_SDC=$(CURDIR)/flow/constraints/func.sdc NCE_OUT=$(CURDIR)/$(VIEWS) \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+
+# hold repair on the routed database, one corner loaded, as a flow variant of its own, then its report and GDS
+FINAL = build/flow/results/asap7/nce/eco
+
 eco: final
-	NCE_DB_IN=$(RESULTS)/6_final.odb NCE_DB_OUT=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit flow/scripts/eco_names.tcl
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
+		NCE_DB_IN=$(CURDIR)/$(RESULTS)/6_final.odb NCE_DB_OUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # the sign-off command, then the project's own checks; every one runs, and any failure fails the target
 signoff: eco
 	status=0; \
 	signoff run signoff/nce.toml || status=1; \
-	NCE_DB=$(RESULTS)/7_eco.odb NCE_REPORT=build/rule_check.rpt openroad -no_init -no_splash -exit scripts/rule_check.tcl || status=1; \
-	NCE_DB=$(RESULTS)/7_eco.odb NCE_SPEF=$(RESULTS)/6_final.spef openroad -no_init -no_splash -exit scripts/measure_clock.tcl || status=1; \
-	NCE_DB=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit scripts/measure_cells.tcl || status=1; \
-	NCE_DB=$(RESULTS)/7_eco.odb openroad -no_init -no_splash -exit scripts/measure_pins.tcl || status=1; \
-	scripts/scan/run.sh $(RESULTS)/7_eco.odb || status=1; \
+	NCE_DB=$(FINAL)/6_final.odb NCE_REPORT=build/rule_check.rpt openroad -no_init -no_splash -exit scripts/rule_check.tcl || status=1; \
+	NCE_DB=$(FINAL)/6_final.odb NCE_SPEF=$(FINAL)/6_final.spef openroad -no_init -no_splash -exit scripts/measure_clock.tcl || status=1; \
+	NCE_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/measure_cells.tcl || status=1; \
+	NCE_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/measure_pins.tcl || status=1; \
+	scripts/scan/run.sh $(FINAL)/6_final.odb || status=1; \
 	scripts/xcheck/run.sh || status=1; \
 	exit $$status
 

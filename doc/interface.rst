@@ -320,7 +320,7 @@ Reset sharing
 Power
 ~~~~~
 
-The block's static IR drop of at most 3% per rail is measured from source points on M9 placed at an assumed bump array of 50 um per rail. The drop of the chip's grid to those points adds to it, so the chip's own grid must fit in what remains of the chip-level limit. The analysis uses 3.5 mW for each 256x128 macro and 2 mW for the 256x64 macro. The kit's Liberty model of the 256x64 gives about 2.3 mW at 800 MHz, which is above the 2 mW used, and the chip's power budget should carry the higher figure. M8 and M9 carry the block's power mesh only.
+The block's static IR drop of at most 3% per rail is measured from source points on M9 at an assumed bump array of 50 um per rail, VDD bumps at 25 + 50i um in x and y from the die origin and VSS bumps shifted by 25 um in both, each bump a 16 um pad that joins every M9 strap of its net beneath it. The chip's bump map must give the block at least this much. The drop of the chip's grid to those points adds to the block's, so the chip's own grid must fit in what remains of the chip-level limit. The analysis uses 3.5 mW for each 256x128 macro and 2 mW for the 256x64 macro, added by the sign-off analysis to the power that the macros' Liberty models give on the workload (about 2.3 mW each), so the block is analyzed at about 5.8 mW for each 256x128 macro and 4.3 mW for the 256x64. The kit's Liberty model of the 256x64 gives about 2.3 mW at 800 MHz, which is above the 2 mW required, and the chip's power budget should carry the higher figure. M8 and M9 carry the block's power mesh only.
 
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~

@@ -526,7 +526,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a rectangle 1.4 times as wide as high, with the core sized for 56% utilization of standard cells and macros over the core. The synthesized netlist gives the cell area, and the outline is fixed at RTL freeze. With the planned 7,000 um2 of standard cells the core is derived as follows.
+The outline is a rectangle 1.4 times as wide as high, with the core sized for 56% utilization of standard cells and macros over the core. It was derived from the synthesized netlist of the frozen RTL and is fixed in the floorplan script.
 
 .. list-table::
    :header-rows: 1
@@ -539,25 +539,25 @@ The outline is a rectangle 1.4 times as wide as high, with the core sized for 56
      - 7 x 16.72 x 84 um = 9,831.4 um2
    * - macros
      - 10,533.6 um2
-   * - standard cells (estimate)
-     - 7,000 um2
+   * - standard cells, frozen netlist with scan flops
+     - 8,583.6 um2
    * - core area at 56%
-     - 17,533.6 / 0.56 = 31,310 um2
-   * - height
-     - sqrt(31,310 / 1.4) = 149.5 um
-   * - width
-     - 1.4 x 149.5 = 209.4 um
-   * - core used
-     - 209 x 150 um (31,350 um2, 55.9%)
+     - 19,117.2 / 0.56 = 34,138 um2
+   * - core, whole rows of 0.27 um and sites of 0.054 um
+     - 218.484 x 156.060 um (34,096.6 um2, 56.1%)
+   * - margin, four rows high and kept at 1.4:1
+     - 1.512 um east and west, 1.080 um north and south
+   * - die
+     - 221.508 x 158.220 um (35,047.0 um2)
 
-The first placed run gives the real cell area.
+The plan assumed 7,000 um2 of cells and a core of 209 x 150 um. The frozen netlist at ``MODELS`` = 5 is 23% larger, so the core grew with it.
 
 Macro row
 ~~~~~~~~~
 
 The eight macros stand in one row along the north edge as four pairs, from west to east T4 and T8, the two banks of T12, the two of T16 and the two of T20. A macro has its pins on one vertical edge on M4. The left macro of a pair is mirrored (MY) and the right one is R0, so both pin edges face a logic channel between them. The pairs stand back to back with a small halo. Each table's forwarding and update logic is placed in its channel against the pins, and the channels open to the south, so their clock and data arrive without crossing a macro.
 
-The macros take 8 x 16.72 = 133.8 um of the core width. With four channels of 14 um the row needs 133.8 + 56 = 189.8 um, and with 18 um it needs 133.8 + 72 = 205.8 um. A core of 209 um leaves about 3 um for the halos at the pair joints and the core edges. If the core comes out narrower, the channels narrow first, down to 14 um. The 256x128 macros are 84 um tall, which leaves 66 um of core height south of the row, and 42 um more under the 256x64 at the west end.
+The macros take 8 x 16.72 = 133.8 um of the core width. With four channels of 14 um the row needs 133.8 + 56 = 189.8 um, and with 18 um it needs 133.8 + 72 = 205.8 um. The core of 218.5 um leaves room for channels of 18 um and the halos at the pair joints and the core edges. The 256x128 macros are 84 um tall, which leaves 66 um of core height south of the row, and 42 um more under the 256x64 at the west end.
 
 Bands and pins
 ~~~~~~~~~~~~~~
@@ -593,7 +593,25 @@ Power grid
    * - M8, M9
      - delivery mesh, power only
 
-Signals are routed on M1 to M7. Supply vias stay off the reserved M7 tracks. Static IR drop is analyzed at the typical corner with 3.5 mW for each 256x128 macro and 2 mW for the 256x64, fed from source points on M9 at an assumed bump array of 50 um per rail, and must stay within 3% per rail.
+Signals are routed on M1 to M7. The grid is built as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M5
+     - 0.120 um, a pair every 5.376 um (21 reserved-track periods), each strap on the second M7 track after a reserved one
+   * - M6
+     - 0.288 um, a pair every 5.4 um
+   * - M8
+     - 1.6 um, a pair every 10.8 um, centred between the M6 pairs
+   * - M9
+     - 1.6 um, a pair every 7.2 um, the block's supply pins
+
+M5 reaches M8 through stacked vias of one column and at most eight rows of cuts at a 0.08 um pitch. The M6 pad of such a stack is then 0.614 um tall, within the kit's 0.64 um limit on the height of an M6 shape, and the stacks stand on M7 tracks that are not reserved, so no supply shape touches a reserved track.
+
+Static IR drop is analyzed at the typical corner with 3.5 mW for each 256x128 macro and 2 mW for the 256x64, and must stay within 3% per rail. The sign-off analysis adds these figures to the power of the macros on the workload, so it runs at about 5.8 and 4.3 mW a macro, above the required load. The block is fed from an assumed bump array of 50 um per rail (VDD bumps at 25 + 50i um in x and y, VSS bumps shifted by half a pitch), each bump a 16 um pad over the M9 straps. The analysis takes one source point every 2 um along each M9 strap of the bump's net under its pad (``scripts/power_sources.tcl`` writes them into the sign-off configuration). The integration notes state the bump assumption.
 
 Clock structure
 ~~~~~~~~~~~~~~~
@@ -710,4 +728,4 @@ The engine is planned at about 50,000 placed standard cells without fill, tap an
 RTL freeze
 ----------
 
-RTL freeze has not yet been declared. At freeze ``MODELS`` and the outline are fixed, the outline joins the limits of the specification, and coverage enters continuous integration. A later change to the frozen design is made as an ECO on its database, with the frozen RTL and scripts kept as they are.
+The RTL is frozen at ``MODELS`` = 5, with the sources of commit 00395b4. The outline above was derived from its synthesized netlist and is fixed in the floorplan script, and line and branch coverage run in continuous integration. A later change to the frozen design is made as an ECO on its database, with the frozen RTL and scripts kept as they are.

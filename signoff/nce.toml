@@ -5,8 +5,8 @@ related_clocks = [["clk", "cfg_clk"]]
 
 [files]
 synth = "build/flow/results/asap7/nce/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nce/base/7_eco.odb"
-gds = "build/flow/results/asap7/nce/base/6_final.gds"
+odb = "build/flow/results/asap7/nce/eco/6_final.odb"
+gds = "build/flow/results/asap7/nce/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
