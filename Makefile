@@ -58,8 +58,14 @@ views: eco
 FINAL = build/flow/results/asap7/nce/eco
 
 eco: final
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb flow/scripts/eco_extract.tcl flow/scripts/eco_hold.tcl
+	mkdir -p $(FINAL)
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract \
+		NCE_DB_IN=$(CURDIR)/$(RESULTS)/6_final.odb NCE_DB_OUT=$(CURDIR)/$(FINAL)/6_0_named.odb NCE_SPEF_OUT=$(CURDIR)/$(FINAL)/6_0_named.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		NCE_DB_IN=$(CURDIR)/$(RESULTS)/6_final.odb NCE_DB_OUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
+		NCE_DB_IN=$(CURDIR)/$(FINAL)/6_0_named.odb NCE_SPEF_IN=$(CURDIR)/$(FINAL)/6_0_named.spef NCE_DB_OUT=$(CURDIR)/$(FINAL)/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

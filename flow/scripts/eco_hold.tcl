@@ -8,26 +8,13 @@ foreach library $::env(FAST_LIB_FILES) {
 read_db $::env(NCE_DB_IN)
 set block [ord::get_db_block]
 
-# net names
-# a net that carries the name of an instance makes the written netlist illegal verilog and loses its wires when a spef is read,
-# so each such net is renamed with a suffix
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename "${name}_net"
-    incr renamed
-  }
-}
-puts "eco_hold: $renamed nets renamed"
-
 # constraints and parasitics
-# the routed database is extracted here, as at sign-off
+# the routed database was extracted in a session of its own, and the functional mode's constraints are read as at sign-off
+read_spef $::env(NCE_SPEF_IN)
 set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
 source $::env(NCE_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef $::env(NCE_SPEF_IN)
 set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
@@ -39,7 +26,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-source $::env(FASTROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
 # the margin covers the few ps between this extraction and sign-off's
@@ -95,7 +82,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change. that net's wires are
 # destroyed as well and the route is run again
