@@ -37,6 +37,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+# trailer fields that are the same for every block (MODELS, part of the format version) and the two low bits of the first
+# partial sum, which are always zero, are loaded as constants, so synthesis ties them off and removes the registers
+[[retimed]]
+registers = ["control.tr_word[49]", "control.tr_word[51]", "control.tr_word[52]", "mixer.partial[0][0]", "mixer.partial[0][1]"]
+reason = "constant registers removed by synthesis"
+
 # scan ports are idle in functional mode, so their budget is only kept tight
 [[timing.port]]
 name = "scan_*"
