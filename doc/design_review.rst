@@ -65,8 +65,8 @@ The architecture was reviewed before design work by reviewers who had no part in
      - Hold on the crossings between clk and cfg_clk ignores the lag of cfg_clk at the ports (35 to 45 ps at FF), so a path timed with no lag and 8 ps of uncertainty can race.
      - moderate
      - A port phase window of 0 to 60 ps, required of the chip. Sign-off rejects a source latency on a generated clock, so the window is added as clock uncertainty between the two clocks (68 ps for hold from clk to cfg_clk, 100 ps for setup from cfg_clk to clk).
-     - sign-off timing at SS and FF, run r04
-     - fails: hold at FF misses by 22.1 ps on 33 clk to cfg_clk endpoints, listed as pending
+     - sign-off timing at SS, TT and FF, run r05
+     - passes after the hold ECO on the routed database (before it, hold at FF missed by 17.1 ps on 31 clk to cfg_clk endpoints)
    * - R10
      - A throughput figure counted at the ``s_axis`` handshake cannot see lost steps. A design that loses 8 steps at each block boundary prints 1,989 against the limit of 2,000.
      - moderate
@@ -83,20 +83,20 @@ The architecture was reviewed before design work by reviewers who had no part in
      - The outline of 205 by 146 um gives 58.6% for 17,534 um2 of cells and macros, and channels of 20 um do not fit the core.
      - minor
      - A core of 209 by 150 um for 7,000 um2 of cells, with channels of 14 to 18 um.
-     - floorplan check (``scripts/check_floorplan.tcl``), run r02
-     - passes (core 218.484 x 156.060 um for 8,367 um2 of synthesized cells)
+     - floorplan check (``scripts/check_floorplan.tcl``) in continuous integration, run r05
+     - passes (frozen outline, core 218.484 x 156.060 um for 8,583.6 um2 of synthesized cells with scan flops, 56.07%)
    * - R13
      - The macros' typical-only view understates them at SS (218 ps is about 330 ps there), and the 256x64's Liberty power at 800 MHz (about 2.3 mW) exceeds the required 2 mW.
      - minor
      - The read path is designed for 330 ps with a 10% derate, macro figures are marked as estimates, and the IR analysis uses the required powers with the Liberty figure given for integration.
      - sign-off timing of the read path, reported against 330 ps
-     - setup passes at SS with the 10% macro derate (r04); the read path's margin against 330 ps is not reported yet
+     - setup passes at SS with the 10% macro derate (r05); the read path's margin against 330 ps is not reported yet
    * - R14
      - The requirements ask for an abstract that shows the reserved tracks as blockages, while the abstract leaves them open.
      - moderate
      - None to the design. The block holds the tracks as routing blockages in its own database, and the abstract leaves them open for the chip's router, as Fibrolite-NCE Interface, section Integration notes, states.
      - rule check, check of the abstract's M7 obstruction
-     - rule check passes (0 of 867 tracks touched, r04); the abstract is not built yet
+     - passes: the rule check finds 0 of 866 tracks touched (r05), and ``scripts/check_abstract.tcl`` finds all 866 tracks open and every space between them obstructed in the abstract of r05, and fails on an abstract with M7 fully obstructed
    * - R15
      - With steps taken only when a base is ready, the last block of a stream never reaches the port when the input stops after its TLAST.
      - serious

@@ -325,7 +325,7 @@ The block's static IR drop of at most 3% per rail is measured from source points
 Reserved M7 tracks
 ~~~~~~~~~~~~~~~~~~
 
-Every fourth M7 track, counted from the first track of the M7 grid, is kept free over the whole block for chip-level nets. M7 runs vertically at a 64 nm pitch from x = 0.016 um of the block's origin, so the reserved tracks lie at x = 0.016 + 0.256 k um (k = 0, 1, 2 and so on, 867 tracks over the 221.886 um die of run r03). The block holds these tracks as routing blockages in its own database and places no wire, via or pin on them. The abstract obstructs M7 over the block but leaves the reserved tracks open, because the chip's router must be able to place its nets on them. The blockages in the block's database, and not the abstract, are therefore what shows the reserved tracks as blockages.
+Every fourth M7 track, counted from the first track of the M7 grid, is kept free over the whole block for chip-level nets. M7 runs vertically at a 64 nm pitch from x = 0.016 um of the block's origin, so the reserved tracks lie at x = 0.016 + 0.256 k um (k = 0 to 865, 866 tracks over the 221.508 um die). The block holds these tracks as routing blockages in its own database and places no wire, via or pin on them. The abstract obstructs M7 over the block but leaves each reserved track open, 96 nm wide (the track's 32 nm wire and the 32 nm M7 spacing on each side), because the chip's router must be able to place its nets on them. The block's own M7 wires on the neighbouring tracks begin at the edges of that opening. The blockages in the block's database, and not the abstract, are therefore what shows the reserved tracks as blockages.
 
 Host
 ~~~~

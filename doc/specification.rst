@@ -616,7 +616,7 @@ Static IR drop is analyzed at the typical corner with 3.5 mW for each 256x128 ma
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clocks enter on the west edge. Their trunks run on M5 to M7 and reach the table channels from the south. The macro clock pins hang on the register tree behind their table's clock gate rather than on a separate macro tree. The clock trunks compete with the reserved M7 tracks for the upper layers over the macro field.
+The clocks enter on the west edge. Their trunks run on M5 to M7 and reach the table channels from the south. The macro clock pins hang on the register tree behind their table's clock gate rather than on a separate macro tree. The global router keeps a clock net on M5 to M7 only if it drives no register, so before detailed routing the route guides of every clock net above the leaf level are moved off M2 to M4, leaving a via stack at each pin. The clock trunks compete with the reserved M7 tracks for the upper layers over the macro field.
 
 Budgets
 -------

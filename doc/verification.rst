@@ -114,7 +114,7 @@ The workload run gives the throughput figure of Fibrolite-NCE Specification, sec
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run signoff/nce.toml --only design,bench,coverage,mutants`` with the RTL of commit ec67d13 (unchanged since) and the testbench and cases of this revision. The design, bench, coverage and mutant checks all passed.
+The figures below come from the whole ``signoff run signoff/nce.toml`` of run r05, on the frozen RTL (sources of commit 00395b4) and the testbench and cases of this revision. The design, bench, coverage and mutant checks all passed, and coverage and mutants also run in continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +127,10 @@ The figures below come from ``signoff run signoff/nce.toml --only design,bench,c
      - 11 of 11
    * - line coverage
      - 90%
-     - 99.365% (783 of 788)
+     - 99.368% (786 of 791)
    * - branch coverage
      - 90%
-     - 99.176% (361 of 364)
+     - 99.18% (363 of 366)
    * - mutants over all modules
      - 85%
      - 93.3%, 28 of 30 caught, 1 set aside and redrawn
@@ -184,13 +184,19 @@ Four-state reset check
 
 ``scripts/xcheck/run.sh --self-test`` runs the same check on a copy of the RTL from which ``tests/xcheck/no_reset.patch`` removes the reset of ``s_axil_bvalid``. The self-test passes only if the copy fails the check on ``s_axil_bvalid``. On the current RTL the check samples 400 cycles with no unknown value, and the self-test reports ``s_axil_bvalid`` unknown in all 400 cycles of the broken copy.
 
+Netlists and layout
+-------------------
+
+The whole ``signoff run signoff/nce.toml`` was run on the layout of run r05 (frozen RTL, hold ECO). Its gate-level simulation ran the testbench on the synthesized and final netlists from random start states and passed. Its RTL-to-netlist check proved the ports, outputs, clocks, resets and macro inputs equal to the RTL, and the next states of all registers but five. Synthesis ties off three trailer bits of ``nce_control`` that are the same for every block (``MODELS`` and part of the format version) and the two low bits of the mixer's first partial sum, which are always zero, and removes their registers. These five are listed as retimed in the sign-off configuration, so what they feed (329 of 28,416 compare points) rests on the check's 20,000 random cycles. Equivalence of the synthesized and final netlists, crossings, setup and hold in both modes at every corner, and the layout checks passed.
+
+``scripts/scan/run.sh`` shifted its pattern through all 16 chains of the final database of run r05 (``SCAN PASS``, chains of 557 and 558 flops), and ``scripts/xcheck/run.sh`` passed on the frozen RTL.
+
 Not verified yet
 ----------------
 
 The following are not verified yet:
 
-* gate-level simulation of the testbench on the synthesized and final netlists from random start states
 * input starvation at each of a block's first eight bases by a directed sweep; the testbench starves the input at beat boundaries, which fall at random offsets in the blocks of the random and short_blocks cases, and the drain assertion in ``nce_control`` covers the rule that the sweep would test
-* sign-off timing is met for setup in both modes at every corner on the first routed layout (run r04), but hold at FF misses on the clk to cfg_clk paths, so timing is not verified
+* ``make signoff`` from a clean checkout; the run r05 figures come from the same committed scripts run stage by stage in one build folder
 
-``scripts/scan/run.sh`` shifted its pattern through all 16 chains of the routed database of run r04 (``SCAN PASS``, chains of 557 and 558 flops). Macro timing rests on typical-only views and is an estimate.
+Macro timing rests on typical-only views and is an estimate.

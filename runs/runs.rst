@@ -56,5 +56,25 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 0 router, 136 KLayout
      - 9,499
      - 69,819
+   * - r05
+     - 00395b4 (frozen), MODELS = 5
+     - GDS (``make final``), base variant
+     - +54.3
+     - 0
+     - -17.1
+     - 0
+     - 0 router, 0 KLayout
+     - 9,455
+     - 69,424
+   * - r05
+     - 00395b4 (frozen), MODELS = 5
+     - hold ECO (``make eco``), whole ``signoff run``
+     - +55.9
+     - 0
+     - +4.1
+     - 0
+     - 0 router, 0 KLayout
+     - 9,462
+     - 69,516
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
