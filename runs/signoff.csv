@@ -1,0 +1,15 @@
+name,figure,value
+nce,bench_cycles_per_kbase,1999
+nce,cell_area_um2,9461.63
+nce,core_area_um2,34096.6
+nce,die_area_um2,35047
+nce,excepted_endpoints,8
+nce,exceptions,10
+nce,hold_slack_ns,0.004081
+nce,max_delays_ns,3.75
+nce,period_ns,1.25
+nce,power_mw,71.52
+nce,setup_slack_ns,0.055946
+nce,synth_cells,69583
+nce,timed_endpoints,38016
+nce,wire_length_um,337507
