@@ -37,8 +37,8 @@ Figures come from the layout of run r05 (frozen RTL, see `runs/runs.rst`) and th
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the project's own models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model (encoder and decoder), its test, and the generator of `tests/cases/` |
-| `flow/` | ORFS configuration, constraints by mode, and the floorplan, power-grid, padding, scan and clock hooks |
-| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, four-state reset check |
+| `flow/` | ORFS configuration, constraints by mode, the floorplan, power-grid, padding, scan, clock and route-guide hooks, the hold ECO and the view scripts |
+| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface and integration notes, design review, verification |
 | `runs/` | run table and records |
