@@ -47,6 +47,10 @@ export POST_PDN_TCL = $(NCE_SCRIPTS)/check_supply.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+# repair_design works on estimated wires, which give long nets of many loads too little slew: on run r06 the scan-enable
+# nets reached 0.37 ns at SS once extracted where the placement estimate gave 0.24 ns (1.5 times). A 40% margin keeps such
+# nets under the 0.32 ns limit after extraction
+export SLEW_MARGIN = 40
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NCE_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(NCE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(NCE_SCRIPTS)/pins.tcl
