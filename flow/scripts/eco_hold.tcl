@@ -161,15 +161,18 @@ global_route -end_incremental -allow_congestion
 
 # clock nets above the leaf level
 # the incremental route gives some clock nets fresh guides on M2 to M4, so the guides of every such net are moved up again
-# and its wires destroyed, and the detailed route below routes each of them again on its moved guides
-source $::env(NCE_SCRIPTS)/clock_guides.tcl
-source $::env(NCE_SCRIPTS)/clock_rows.tcl
-foreach net $upper {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# and its wires destroyed, and the detailed route below routes each of them again on its moved guides.
+# the second pass leaves them as they are, because it repairs the hold that their new wires changed
+if {$::env(NCE_CLOCK_REROUTE)} {
+  source $::env(NCE_SCRIPTS)/clock_guides.tcl
+  source $::env(NCE_SCRIPTS)/clock_rows.tcl
+  foreach net $upper {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco_hold: [llength $upper] clock nets above the leaf level rerouted"
 }
-puts "eco_hold: [llength $upper] clock nets above the leaf level rerouted"
 
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change. that net's wires are
 # destroyed as well and the route is run again
