@@ -101,14 +101,7 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 		NCE_DB_IN=$(abspath $(FINAL))/6_0_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_named.spef NCE_CHAIN_OUT=$(abspath $(FINAL))/6_0_clock_chain.txt
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		NCE_DB_IN=$(abspath $(FINAL))/6_0_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_named.spef \
-		NCE_CHAIN_IN=$(abspath $(FINAL))/6_0_clock_chain.txt NCE_CLOCK_REROUTE=1 NCE_DB_OUT=$(abspath $(FINAL))/6_1_hold.odb
-# second hold pass on a new extraction, since the rerouted clock nets move register arrivals by up to about 10 ps
-	echo 0 > $(FINAL)/6_2_clock_chain.txt
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract_hold \
-		NCE_DB_IN=$(abspath $(FINAL))/6_1_hold.odb NCE_DB_OUT=$(abspath $(FINAL))/6_2_named.odb NCE_SPEF_OUT=$(abspath $(FINAL))/6_2_named.spef
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold_second \
-		NCE_DB_IN=$(abspath $(FINAL))/6_2_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_2_named.spef \
-		NCE_CHAIN_IN=$(abspath $(FINAL))/6_2_clock_chain.txt NCE_CLOCK_REROUTE=0 NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
+		NCE_CHAIN_IN=$(abspath $(FINAL))/6_0_clock_chain.txt NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

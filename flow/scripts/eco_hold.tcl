@@ -103,8 +103,9 @@ foreach name $chain_names {
 puts [format "eco_hold: cfg_clk delay chain %+d stages, cfg_clk lags clk by %.1f ps before and %.1f ps after" \
   $change $lag_before [expr {[mean_arrival cfg_clk] - [mean_arrival clk]}]]
 
-# the margin covers the few ps between this extraction and sign-off's
-repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 1 -verbose
+# the margin covers the few ps between this extraction and sign-off's, and the shift of register arrivals when the
+# clock nets above the leaf level are routed again below, which reached 10.7 ps at FF in run r07
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 1 -verbose
 
 # legalize new cells only
 # unchanged cells are locked so that hold buffers settle into free sites and no other cell moves
@@ -161,18 +162,15 @@ global_route -end_incremental -allow_congestion
 
 # clock nets above the leaf level
 # the incremental route gives some clock nets fresh guides on M2 to M4, so the guides of every such net are moved up again
-# and its wires destroyed, and the detailed route below routes each of them again on its moved guides.
-# the second pass leaves them as they are, because it repairs the hold that their new wires changed
-if {$::env(NCE_CLOCK_REROUTE)} {
-  source $::env(NCE_SCRIPTS)/clock_guides.tcl
-  source $::env(NCE_SCRIPTS)/clock_rows.tcl
-  foreach net $upper {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+# and its wires destroyed, and the detailed route below routes each of them again on its moved guides
+source $::env(NCE_SCRIPTS)/clock_guides.tcl
+source $::env(NCE_SCRIPTS)/clock_rows.tcl
+foreach net $upper {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  puts "eco_hold: [llength $upper] clock nets above the leaf level rerouted"
 }
+puts "eco_hold: [llength $upper] clock nets above the leaf level rerouted"
 
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change. that net's wires are
 # destroyed as well and the route is run again
