@@ -103,9 +103,8 @@ foreach name $chain_names {
 puts [format "eco_hold: cfg_clk delay chain %+d stages, cfg_clk lags clk by %.1f ps before and %.1f ps after" \
   $change $lag_before [expr {[mean_arrival cfg_clk] - [mean_arrival clk]}]]
 
-# the margin covers the few ps between this extraction and sign-off's, and the shift of register arrivals when the
-# clock nets above the leaf level are routed again below, which reached 10.7 ps at FF in run r07
-repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 1 -verbose
+# the margin covers the few ps between this extraction and sign-off's
+repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 1 -verbose
 
 # legalize new cells only
 # unchanged cells are locked so that hold buffers settle into free sites and no other cell moves
