@@ -106,5 +106,25 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 0 router, 0 KLayout
      - 9,496
      - 69,946
+   * - r07
+     - ef44d37, MODELS = 5
+     - GDS (``make signoff`` from a clean checkout), base variant
+     - +84.8 (flow)
+     - 0
+     - -20.6 (flow)
+     - 0
+     - 0 router
+     - \-
+     - \-
+   * - r07
+     - ef44d37, MODELS = 5
+     - ECO and the whole ``signoff run`` (SIGNOFF FAIL on hold at FF, -5.7 ps on two scan hops)
+     - +87.8
+     - 0
+     - -5.7
+     - 0
+     - 0 router, 0 KLayout
+     - 9,588
+     - 70,506
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.

@@ -1,16 +1,16 @@
 name,figure,value
 nce,bench_cycles_per_kbase,1999
-nce,cell_area_um2,9496.36
+nce,cell_area_um2,9588.2
 nce,core_area_um2,34096.6
 nce,die_area_um2,35047
 nce,die_aspect,1.4
 nce,excepted_endpoints,8
 nce,exceptions,10
-nce,hold_slack_ns,0.003048
+nce,hold_slack_ns,-0.005745
 nce,max_delays_ns,3.75
 nce,period_ns,1.25
-nce,power_mw,72.2749
-nce,setup_slack_ns,0.031527
+nce,power_mw,72.4352
+nce,setup_slack_ns,0.087849
 nce,synth_cells,69700
 nce,timed_endpoints,38016
-nce,wire_length_um,342431
+nce,wire_length_um,345877

@@ -2,34 +2,34 @@
 
 Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer ASIC. It takes 2-bit base codes on a 32-bit AXI4-Stream, predicts each base as two binary decisions from five context models (orders 4, 8, 12, 16 and 20 in eight SRAM macros), mixes their predictions in a logistic mixer that learns online, and codes the decisions with two binary arithmetic coders whose bytes leave on a 64-bit AXI4-Stream. It is a flat hardened block `nce` on ASAP7, at 800 MHz, one base every two cycles.
 
-<img src="runs/r06_routed.png" width="420" alt="routed layout of run r06">
+<img src="runs/r07_routed.png" width="420" alt="routed layout of run r07">
 
-**Status: not signed off, and release 1.0 is not declared.** Run r06 is a `make signoff` from a clean checkout (sources of commit d76ef24, ECO and sign-off at c364ac3, see `runs/r06_signoff.rst`). Its verdict is SIGNOFF FAIL on two checks, which stand in `signoff/pending` with their figures and causes: crossings (the cfg_rst_n synchronizer's first stage feeds the scan lockup latch of chain 0, fixed in the scan stitch since commit bc5d696 but not yet run) and electrical (slew of 31 scan-enable pins in the mixer, 0.37 ns against 0.32 ns). The project's rule check counts 0 padding and 0 reserved-track violations and 10 clock wires on M2 to M4. Every other check of sign-off and every project script passed on r06.
+**Status: not signed off, and release 1.0 is not declared.** Run r07 is a `make signoff` from a clean checkout of commit ef44d37 (see `runs/r07_signoff.rst`). Its sign-off ran at commit 40b4cc8, whose tree is the same. The verdict is SIGNOFF FAIL on slack, electrical and crossings. Electrical and crossings failed only because their pending rows from r06 had nothing left under them, and those rows are removed. Hold at FF misses by 5.7 ps on two scan hops, because the ECO routes the upper clock nets again after its hold repair. That miss stands in `signoff/pending` with its cause and two attempts. The slew and crossings failures of run r06 are fixed in r07. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 (10 in r06). Every other check of sign-off passed on r07, and of the project's scripts only the rule check fails, on the clock-layer count.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +31.5 ps; both modes and every corner pass (`slack`) | r06 |
-| Hold at FF | 8 ps uncertainty | +3.0 ps worst (+10.8 ps at TT), every mode and corner pass, after a hold ECO of 5 buffers | r06 |
-| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 1.6 ps at SS and 1.1 ps at FF (at most 15, `scripts/measure_clock.tcl`) | r06 |
-| Clock skew | at most 80 ps | 65.1 ps at SS, 60.5 ps at FF | r06 |
-| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes; the crossings check fails on chain 0 (see status) | r06 |
-| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r06 sign-off bench |
-| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r06 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew fails on 31 scan-enable pins (0.3695 ns against 0.32 ns) | r06 |
-| SLVT share | at most 28% of cells | 18.50% | r06 |
-| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.07% at the floorplan, 58.74% routed | r06 |
-| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r06 |
-| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 69,946 routed at MODELS = 5 | r06 |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r06 |
-| Static IR drop | 3% per rail | 2.02% worst rail at 72.3 mW (sign-off `ir`, bumps every 50 um, 16 um pads) | r06 |
-| Clock routing above leaf level | M5 to M7 | 10 wires on M2 to M4 (`scripts/rule_check.tcl`), 77 in r05 | r06 |
-| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r06 |
-| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r06 |
-| DRC | kit deck clean | 0 markers of the kit deck | r06 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +87.8 ps; both modes and every corner pass (`slack`) | r07 |
+| Hold at FF | 8 ps uncertainty | -5.7 ps on two scan hops in both modes at FF (+3.6 ps at TT, +12.7 ps at SS), after a hold ECO of 5 buffers; open | r07 |
+| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 3.3 ps at SS and 2.3 ps at FF, cfg_clk early (at most 15, `scripts/measure_clock.tcl`) | r07 |
+| Clock skew | at most 80 ps | 60.4 ps at SS, 57.2 ps at FF | r07 |
+| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes, crossings pass | r07 |
+| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r07 sign-off bench |
+| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r07 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass; worst scan-enable pin 0.217 ns at SS before the ECO (0.3695 ns in r06) | r07 |
+| SLVT share | at most 28% of cells | 18.36% | r07 |
+| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 59.01% routed | r07 |
+| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r07 |
+| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 70,506 routed at MODELS = 5 | r07 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r07 |
+| Static IR drop | 3% per rail | 2.09% worst rail at 72.4 mW (sign-off `ir`, bumps every 50 um, 16 um pads) | r07 |
+| Clock routing above leaf level | M5 to M7 | 21 wires on M2 to M4 (`scripts/rule_check.tcl`), 10 in r06 and 77 in r05; open | r07 |
+| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r07 |
+| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r07 |
+| DRC | kit deck clean | 0 markers of the kit deck | r07 |
 
-Every figure comes from run r06 (`runs/runs.rst`, `runs/signoff.csv`). Macro figures rest on the typical-only macro views and are estimates.
+Every figure comes from run r07 (`runs/runs.rst`, `runs/signoff.csv`). Macro figures rest on the typical-only macro views and are estimates.
 
 ## Layout
 
@@ -61,4 +61,4 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure and cause. The crossings failure is fixed in the scan stitch but needs a new `make signoff`, because the stitch is a placement stage. The cause of the scan-enable slew has not been analysed. The clock-layer rule fell from 77 to 10 over three attempts (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`), and four of the ten are pin-access wires just over the 1 um allowance. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+Each open item stands in `signoff/pending` with its figure and cause. The hold miss of r07 comes from the ECO's order of work: it repairs hold on one extraction and then routes the clock nets above the leaf level again, which moved two scan hops by more than its 5 ps margin. A second hold pass after the reroute did not route clean, and a 15 ps margin asked for more buffers than the ECO allows, so the next run should route the clock nets first and repair hold on their extraction. The clock-layer rule fell from 77 (r05) to 10 (r06) over three attempts and reads 21 in r07, whose placement differs (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`, `runs/r07_signoff.rst`); eight of the 21 are pin-access wires just over the 1 um allowance. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
