@@ -173,4 +173,6 @@ The clock-layer rule counts 21 on the base database and 21 after the ECO, agains
 
 Views (``make -o eco views`` on the final database): the abstract check passed (866 reserved tracks open) and failed on a fully obstructed M7, and the timing models of SS, TT and FF matched STA on the routed database within 0.00 ps on setup and hold and 6.68 ps on output delays, while the FF model against SS timing failed by 165.3 ps.
 
+With the pending list of commit a64d4ec, ``signoff run --only slack,electrical,crossings`` on the same database gives crossings and electrical PASS and slack OPEN (SIGNOFF PARTIAL, 20:05 UTC).
+
 Not run: the release bars (``signoff run --release``), which cannot pass while hold misses, and a new ``make signoff`` with the hold fix named above.
