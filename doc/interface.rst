@@ -327,7 +327,7 @@ LEARN_RATE and BLOCK_SIZE pass from the register block into the core at the shad
 Integration notes
 -----------------
 
-The engine is handed to the chip as the hard macro ``nce``, 221.508 by 158.220 um. ``make views`` builds its views from the final database of the flow (the hold ECO's variant) into ``build/views``, and fails when a view cannot be built or a check of a view fails. For run r05 the views were built by ``make views`` from its final database, without rebuilding the ECO. The figures below are from run r05, as their tables state, and are measured again on each new final database.
+The engine is handed to the chip as the hard macro ``nce``, 221.508 by 158.220 um. ``make views`` builds its views from the final database of the flow (the hold ECO's variant) into ``build/views``, and fails when a view cannot be built or a check of a view fails. The views of run r07 were built by ``make -o eco views`` from the final database of that run, in the run's own checkout, so the ECO was not rebuilt. The figures below are from run r07 unless they name another run, and they are measured again on each new final database.
 
 Views
 ~~~~~
@@ -363,7 +363,7 @@ Views
      - model comparison
      - the SDC that the models are written from, and each model's comparison with timing on the routed database
 
-``scripts/check_abstract.tcl`` checks that every reserved M7 track is open over the die height, that the rest of M7 is obstructed and that every signal port is a pin. ``scripts/check_timing_model.tcl`` compares each model with timing on the routed database. ``make views`` also runs each check on a bad input, the abstract with all of M7 obstructed and the FF model against SS timing, and fails if either passes. The rule check of run r06 counts no padding and no reserved-track violation, and 10 clock wires on M2 to M4, which remain an open item of the block. In run r06 ``clk`` and ``cfg_clk`` are on M6 on the west edge at y = 78.800 um and 29.456 um, and the three timing models matched STA on the routed database within 0.00 ps on setup and hold and 6.07 ps on output delays. The other tables of these notes give run r05's figures where they say so.
+``scripts/check_abstract.tcl`` checks that every reserved M7 track is open over the die height, that the rest of M7 is obstructed and that every signal port is a pin. ``scripts/check_timing_model.tcl`` compares each model with timing on the routed database. ``make views`` also runs each check on a bad input, the abstract with all of M7 obstructed and the FF model against SS timing, and fails if either passes. In run r07 every view was built and every check gave the expected result. The abstract check found all 866 reserved tracks open and all 250 signal ports as pins, and it failed on the fully obstructed M7. The three timing models matched STA on the routed database within 0.00 ps on setup and hold and 6.68 ps on output delays, while the FF model against SS timing was off by up to 165.3 ps on setup and hold and failed. The rule check of run r07 counts no padding and no reserved-track violation, and 21 clock wires on M2 to M4, which remain an open item of the block. Note that the block is not signed off in run r07, because hold at FF fails by up to 5.7 ps on two scan connections that end in ``table4``.
 
 Corners
 ~~~~~~~
@@ -397,7 +397,7 @@ The kit's extraction rules for OpenRCX hold one RC corner, so a single SPEF serv
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written by OpenROAD's ``write_timing_model`` from the routed database with its extracted parasitics, in a session with one corner's libraries loaded. With several corners loaded, every model would take the slow corner's clock-to-output delays. The functional SDC is used without its ``set_driving_cell`` and ``set_load`` lines (``check/func_model.sdc``), because the tool counts a port's driving cell into every arc and the external load into every output delay on top of the load table that it writes. At SS the driving cell on ``clk``, whose pin carries 16 fF, would add about 60 ps to every arc timed against it, and the load about 25 ps to each output delay. ``scan_en`` is left free in that SDC, as in the flow, so the models hold the scan arcs beside the functional ones, and the chip sets the mode by case analysis in its own constraints.
+Each model is written by OpenROAD's ``write_timing_model`` from the routed database with its extracted parasitics, in a session with one corner's libraries loaded. With several corners loaded, every model would take the slow corner's clock-to-output delays. The functional SDC is used without its ``set_driving_cell`` and ``set_load`` lines (``check/func_model.sdc``), because the tool counts a port's driving cell into every arc and the external load into every output delay on top of the load table that it writes. In run r05 the driving cell on ``clk``, whose pin carried 16 fF, would have added about 60 ps at SS to every arc timed against it, and the load about 25 ps to each output delay. ``scan_en`` is left free in that SDC, as in the flow, so the models hold the scan arcs beside the functional ones, and the chip sets the mode by case analysis in its own constraints.
 
 A model gives setup and hold for each input against the rising edge of ``clk`` or ``cfg_clk``, a clock-to-output delay for each output as a table over the load, and the shortest and longest path of each clock tree. ``rst_n`` and ``cfg_rst_n`` are asynchronous at the pins and enter two-flop synchronizers. Their setup arcs come from the block's own bound on the wires to the synchronizers rather than from a register, they have no hold arcs, and the chip need not time them against the clocks.
 
@@ -414,24 +414,24 @@ The comparison takes five or six ports of each interface and times them on the r
    * - SS
      - 76
      - 0.00 ps
-     - 6.71 ps
-     - r05
+     - 6.68 ps
+     - r07
    * - TT
      - 76
      - 0.00 ps
-     - 6.28 ps
-     - r05
+     - 6.31 ps
+     - r07
    * - FF
      - 76
      - 0.00 ps
-     - 6.12 ps
-     - r05
+     - 6.14 ps
+     - r07
 
 The models leave out three effects, which the chip must allow for at the block's ports:
 
-* On-chip variation. The tool sets the SDC's derates aside while it writes, so the arcs carry none of the block's 5%. With it, the sampled setup and hold requirements are up to 42.5 ps larger at SS, 31.8 ps at TT and 26.2 ps at FF, and the output delays up to 32.4 ps later at SS (column ``ocv`` of the comparison reports, run r05).
+* On-chip variation. The tool sets the SDC's derates aside while it writes, so the arcs carry none of the block's 5%. With it, the sampled setup and hold requirements are up to 35.3 ps larger at SS, 26.8 ps at TT and 21.9 ps at FF, and the output delays up to 28.8 ps later at SS (column ``ocv`` of the comparison reports, run r07).
 * The early output delay. A model gives each output one clock-to-output delay, the late one, and the chip's hold analysis reads that figure too. The table below gives, for each interface, the earliest change of an output after the clock edge at the pin, without derate, and the largest amount by which the model's delay of an output exceeds that output's own earliest change. The chip must time hold on these outputs from the earliest figures.
-* The block's own wire to an output pin. The load table stands for the whole output net, so the chip reads a delay early by the wire inside the block, by up to 7 ps at SS on a scan output whose last flop lies far from its pin and by about 1 ps on the other outputs.
+* The block's own wire to an output pin. The load table stands for the whole output net, so the chip reads a delay early by the wire inside the block, by up to 6.7 ps at SS on a scan output (``scan_out[0]``), up to 4.3 ps on the compressed stream and under 1 ps on the base stream and AXI4-Lite outputs (column ``diff`` of the SS comparison report, run r07).
 
 .. list-table::
    :header-rows: 1
@@ -442,30 +442,30 @@ The models leave out three effects, which the chip must allow for at the block's
      - Model later than the earliest at FF
      - Run
    * - ``s_axis_tready``
-     - 265.9 ps
-     - 417.2 ps
-     - 26.2 ps
-     - r05
+     - 273.0 ps
+     - 424.4 ps
+     - 62.2 ps
+     - r07
    * - ``m_axis_*``
-     - 241.3 ps (``m_axis_tkeep[1]``)
-     - 384.9 ps
-     - 134.4 ps (``m_axis_tvalid``)
-     - r05
+     - 236.8 ps (``m_axis_tdata[59]``)
+     - 377.4 ps
+     - 110.1 ps (``m_axis_tvalid``)
+     - r07
    * - ``s_axil_*``
-     - 283.6 ps (``s_axil_rdata[3]``)
-     - 494.8 ps
-     - 41.2 ps (``s_axil_awready``)
-     - r05
+     - 256.7 ps (``s_axil_rdata[26]``)
+     - 446.0 ps
+     - 58.8 ps (``s_axil_rvalid``)
+     - r07
    * - ``scan_out``
-     - 229.7 ps (``scan_out[9]``)
-     - 365.4 ps
-     - 19.3 ps (``scan_out[0]``)
-     - r05
+     - 220.0 ps (``scan_out[5]``)
+     - 363.8 ps
+     - 21.7 ps (``scan_out[1]``)
+     - r07
 
 Pins
 ~~~~
 
-Positions are pin centres along the edge, measured from the die's lower-left corner in the final database. A pin on M4 is 0.084 by 0.024 um and one on M5 0.024 by 0.084 um, each at the die edge, and the abstract gives every pin. From the next run ``clk`` and ``cfg_clk`` are placed on M6 on the west edge, so that their nets stay on M5 to M7 up to the first buffer, and their rows then take that run's layer and position.
+Positions are pin centres along the edge, measured from the die's lower-left corner in the final database. A pin on M4 is 0.084 by 0.024 um, one on M5 0.024 by 0.084 um and one on M6 0.256 by 0.032 um, each at the die edge, and the abstract gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -480,70 +480,70 @@ Positions are pin centres along the edge, measured from the die's lower-left cor
      - ``s_axis_*``, 39
      - west
      - M4
-     - y = 56.556 to 64.236
-     - r05
+     - y = 56.556 to 64.140
+     - r07
    * - configuration
      - ``s_axil_*``, 98
      - west
      - M4
-     - y = 41.772 to 56.364
-     - r05
+     - y = 25.164 to 56.460
+     - r07
    * - compressed stream
      - ``m_axis_*``, 76
      - east
      - M4
-     - y = 3.180 to 31.404
-     - r05
+     - y = 2.124 to 28.524
+     - r07
    * - core clock
      - ``clk``
      - west
-     - M4
-     - y = 65.676
-     - r05
+     - M6
+     - y = 78.800
+     - r07
    * - configuration clock
      - ``cfg_clk``
      - west
-     - M4
-     - y = 56.460
-     - r05
+     - M6
+     - y = 29.456
+     - r07
    * - core reset
      - ``rst_n``
      - west
      - M4
-     - y = 57.228
-     - r05
+     - y = 57.708
+     - r07
    * - configuration reset
      - ``cfg_rst_n``
      - west
      - M4
-     - y = 53.484
-     - r05
+     - y = 28.428
+     - r07
    * - scan enable
      - ``scan_en``
      - south
      - M5
-     - x = 9.132
-     - r05
+     - x = 8.172
+     - r07
    * - scan inputs
      - ``scan_in[15:0]``
      - south
      - M5
-     - x = 26.028 to 194.700
-     - r05
+     - x = 28.524 to 196.236
+     - r07
    * - scan outputs
      - ``scan_out[15:0]``
      - south
      - M5
-     - x = 23.532 to 208.716
-     - r05
+     - x = 26.316 to 207.276
+     - r07
    * - supply
      - ``VDD``, ``VSS``
      - over the die
      - M9
      - 30 straps each, 1.6 um wide, from y = 1.071 to 157.149, VDD centred at x = 9.112 + 7.2k and VSS at x = 5.512 + 7.2k (k = 0 to 29)
-     - r05
+     - r07
 
-The clock pins load the chip with about 16 fF on ``clk`` and 1 fF on ``cfg_clk``, as the models give them.
+The clock pins load the chip with 18.1 fF at SS to 19.0 fF at FF on ``clk`` and about 1.1 fF on ``cfg_clk``, as the models of run r07 give them.
 
 Clocks
 ~~~~~~
@@ -562,20 +562,20 @@ clk and cfg_clk must come from one source. At the block's ports the rising edge 
      - Run
    * - ``clk``
      - 1.25 ns
-     - 355.9 ps
-     - 212.8 ps
-     - 236.2 to 300.4 ps
-     - 152.8 to 210.0 ps
-     - r05
+     - 366.2 ps
+     - 215.9 ps
+     - 227.3 to 302.7 ps
+     - 149.3 to 213.2 ps
+     - r07
    * - ``cfg_clk``
      - 2.5 ns
-     - 413.4 ps
-     - 243.2 ps
-     - 374.7 to 390.2 ps
-     - 220.6 to 232.1 ps
-     - r05
+     - 362.9 ps
+     - 213.6 ps
+     - 328.2 to 339.5 ps
+     - 194.2 to 201.6 ps
+     - r07
 
-The insertion delay is the mean arrival at the registers as ``scripts/measure_clock.tcl`` gives it, with extracted parasitics, one corner per session, the late 5% derate and the SDC's BUFx2 driver at the clock pin. That driver adds about 60 ps at SS and 30 ps at FF on ``clk`` and under 4 ps on ``cfg_clk``, because of their pin loads. The tree from the pin is the shortest and longest rising-edge path of each tree in the models, without driver or derate. The skew is at most 49.6 ps in each tree at SS and at FF (run r05).
+The insertion delay is the mean arrival at the registers as ``scripts/measure_clock.tcl`` gives it, with extracted parasitics, one corner per session, the late 5% derate and the SDC's BUFx2 driver at the clock pin. That driver adds about 60 ps at SS and 30 ps at FF on ``clk`` and under 4 ps on ``cfg_clk`` (run r05), because of their pin loads. The tree from the pin is the shortest and longest rising-edge path of each tree in the models, without driver or derate. In run r07 the skew is at most 60.4 ps in each tree at SS and 57.2 ps at FF, and the mean register arrival of ``cfg_clk`` is 3.3 ps earlier than that of ``clk`` at SS and 2.3 ps earlier at FF.
 
 Reset sequencing
 ~~~~~~~~~~~~~~~~
@@ -598,18 +598,18 @@ Scan
      -
    * - flops per chain
      - 558 on chains 0 to 4, 557 on chains 5 to 15
-     - r05
+     - r07
    * - shift
      - 100 MHz with ``scan_en`` high, the tester driving ``clk`` and ``cfg_clk`` in phase with the chip's divider bypassed
      -
    * - change of clock
      - chain 0 only: 110 cfg_clk flops (the configuration registers and the configuration reset synchronizer), the lockup latch ``scan_lockup_0``, then 448 clk flops
-     - r05
+     - r07
    * - inversion
      - one per flop, so the 557-flop chains invert from input to output and the 558-flop chains do not
-     - r05
+     - r07
 
-The lockup latch is a ``DLLx1`` on cfg_clk, open while cfg_clk is low, and adds no shift cycle. Every clock gate takes ``scan_en`` on its test enable, so every register shifts while it is high, and no chain ends on the first stage of a synchronizer. ``scan_en`` must be low in functional mode. The flow stitches the chains after placement, so their order is read from the final netlist. The scan shift simulation (``scripts/scan/run.sh``) passes through every chain of the final database of run r05.
+The lockup latch is a ``DLLx1`` on cfg_clk, open while cfg_clk is low, and adds no shift cycle. Every clock gate takes ``scan_en`` on its test enable, so every register shifts while it is high, and no chain ends on the first stage of a synchronizer. ``scan_en`` must be low in functional mode. The flow stitches the chains after placement, so their order is read from the final netlist. The scan shift simulation (``scripts/scan/run.sh``) passes through every chain of the final database of run r07.
 
 Power
 ~~~~~
@@ -621,23 +621,23 @@ Power
      - Figure
      - Run
    * - power on the workload, at TT
-     - 71.5 mW (estimate)
-     - r05
+     - 72.4 mW (estimate)
+     - r07
    * - standard cells
-     - 26.9 mW: clock 8.9, registers 9.7, logic 8.4
-     - r05
+     - 27.8 mW: clock 9.2, registers 9.8, logic 8.8
+     - r07
    * - macros, from their Liberty
      - 18.1 mW, about 2.3 mW each (estimate)
-     - r05
+     - r07
    * - macros, required load added by the analysis
      - 26.5 mW: 3.5 mW for each 256x128, 2 mW for the 256x64
-     - r05
+     - r07
    * - static drop, VDD
-     - 1.22% (8.55 mV) of 3%
-     - r05
+     - 1.20% (8.42 mV) of 3%
+     - r07
    * - static drop, VSS
-     - 1.89% (13.2 mV) of 3%
-     - r05
+     - 2.09% (14.6 mV) of 3%
+     - r07
 
 The figures come from the sign-off power and drop analysis at TT on the workload run of the testbench, and rest on the typical-only macro views. The analysis adds the required macro load to what each macro's Liberty gives, so each 256x128 is analyzed at about 5.8 mW and the 256x64 at about 4.3 mW. The kit's Liberty of the 256x64 gives about 2.3 mW at 800 MHz, above the 2 mW required, and the chip's power budget should carry the higher figure.
 

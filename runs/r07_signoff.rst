@@ -65,7 +65,7 @@ In r06, 31 scan-enable pins in the mixer reached 0.3695 ns at SS against the 0.3
 Hold
 ----
 
-Hold at FF misses by 5.7 ps in both modes on two scan hops inside ``table4``:
+Hold at FF misses by 5.7 ps in both modes on two scan hops that end in ``table4``:
 
 .. code-block:: text
 
