@@ -85,10 +85,11 @@ views: eco
 		{ echo "views: the rule check did not count every rule" >&2; exit 1; }
 
 # clock balance and hold repair on the routed database, one corner loaded in each session, as a flow variant of its own,
-# then its report and GDS
+# then its report and GDS. the cfg_clk chain change is routed and extracted before the hold repair, which then leaves
+# every clock net's wires as they are
 FINAL = $(FLOW_TREE)/results/asap7/nce/eco
-ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_hold.tcl flow/scripts/clock_guides.tcl \
-	flow/scripts/clock_rows.tcl
+ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_clock_route.tcl flow/scripts/eco_hold.tcl \
+	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
@@ -99,9 +100,15 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 		NCE_DB_IN=$(abspath $(RESULTS))/6_final.odb NCE_DB_OUT=$(abspath $(FINAL))/6_0_named.odb NCE_SPEF_OUT=$(abspath $(FINAL))/6_0_named.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_eco_clock \
 		NCE_DB_IN=$(abspath $(FINAL))/6_0_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_named.spef NCE_CHAIN_OUT=$(abspath $(FINAL))/6_0_clock_chain.txt
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock_route.tcl RUN_LOG_NAME_STEM=7_eco_clock_route \
+		NCE_DB_IN=$(abspath $(FINAL))/6_0_named.odb NCE_CHAIN_IN=$(abspath $(FINAL))/6_0_clock_chain.txt \
+		NCE_DB_OUT=$(abspath $(FINAL))/6_0_clocked.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=7_eco_extract_clocked \
+		NCE_DB_IN=$(abspath $(FINAL))/6_0_clocked.odb NCE_DB_OUT=$(abspath $(FINAL))/6_0_clocked_named.odb \
+		NCE_SPEF_OUT=$(abspath $(FINAL))/6_0_clocked.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-		NCE_DB_IN=$(abspath $(FINAL))/6_0_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_named.spef \
-		NCE_CHAIN_IN=$(abspath $(FINAL))/6_0_clock_chain.txt NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
+		NCE_DB_IN=$(abspath $(FINAL))/6_0_clocked_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_clocked.spef \
+		NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -7,6 +7,7 @@ foreach library $::env(FAST_LIB_FILES) {
 }
 read_db $::env(NCE_DB_IN)
 set block [ord::get_db_block]
+source $::env(NCE_SCRIPTS)/eco_route.tcl
 
 # constraints and parasitics
 # the routed database was extracted in a session of its own, and the functional mode's constraints are read as at sign-off
@@ -29,9 +30,8 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# cfg_clk delay chain
-# the change chosen on the extracted clocks is made ahead of the repair, so that the repair sees the balanced trees.
-# bypassed stages hand their loads to the net before them, and added stages go in front of the stage that drives the tree
+# clock balance as the repair sees it
+# the cfg_clk delay chain was changed and routed in the stage before, and this extraction holds its final wires
 proc mean_arrival {clock} {
   set arrivals {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
@@ -43,65 +43,8 @@ proc mean_arrival {clock} {
   }
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
-set lag_before [expr {[mean_arrival cfg_clk] - [mean_arrival clk]}]
-set channel [open $::env(NCE_CHAIN_IN)]
-set bypassed [lassign [gets $channel] change]
-close $channel
-set chain_names {}
-set chain_cells {}
-foreach name $bypassed {
-  set stage [$block findInst $name]
-  set input [[$stage findITerm A] getNet]
-  set output [[$stage findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $stage
-  odb::dbNet_destroy $output
-  lappend chain_names [$input getName]
-}
-if {$change > 0} {
-  set net [[$block findBTerm cfg_clk] getNet]
-  set last ""
-  while {1} {
-    set load [lindex [lsearch -all -inline -not [$net getITerms] [$net getFirstOutput]] 0]
-    if {![string match cfg_clk_delay_* [[$load getInst] getName]]} {
-      break
-    }
-    set last [$load getInst]
-    set net [[$last findITerm Y] getNet]
-  }
-  set index 0
-  for {set count 0} {$count < $change} {incr count} {
-    while {[$block findInst cfg_clk_delay_$index] ne "NULL" || [$block findNet cfg_clk_delayed_$index] ne "NULL"} {
-      incr index
-    }
-    set input [[$last findITerm A] getNet]
-    set stage [odb::dbInst_create $block [$last getMaster] cfg_clk_delay_$index]
-    set output [odb::dbNet_create $block cfg_clk_delayed_$index]
-    $output setSigType CLOCK
-    [$last findITerm A] disconnect
-    [$last findITerm A] connect $output
-    [$stage findITerm A] connect $input
-    [$stage findITerm Y] connect $output
-    $stage setLocation {*}[$last getLocation]
-    $stage setPlacementStatus PLACED
-    lappend chain_names [$input getName] [$output getName]
-    lappend chain_cells cfg_clk_delay_$index
-  }
-}
-set chain_nets {}
-foreach name $chain_names {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set chain_nets $name $net
-  }
-}
-puts [format "eco_hold: cfg_clk delay chain %+d stages, cfg_clk lags clk by %.1f ps before and %.1f ps after" \
-  $change $lag_before [expr {[mean_arrival cfg_clk] - [mean_arrival clk]}]]
+puts [format "eco_hold: cfg_clk lags clk by %.1f ps at FF on the extraction of the routed clocks" \
+  [expr {[mean_arrival cfg_clk] - [mean_arrival clk]}]]
 
 # the margin covers the few ps between this extraction and sign-off's
 repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 1 -verbose
@@ -141,13 +84,12 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getSigType] eq "CLOCK" && ([$inst getName] ni $chain_cells || ![dict exists $chain_nets [$net getName]])} {
+    if {[$net getSigType] eq "CLOCK"} {
       error "eco_hold: [$inst getName] changed on clock net [$net getName]"
     }
     dict set touched [$net getName] $net
   }
 }
-set touched [dict merge $touched $chain_nets]
 puts "eco_hold: $added cells added, [expr {[llength $changed] - $added}] cells resized or moved, [dict size $touched] nets rerouted"
 
 # reroute the touched nets
@@ -159,40 +101,20 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
-# clock nets above the leaf level
-# the incremental route gives some clock nets fresh guides on M2 to M4, so the guides of every such net are moved up again
-# and its wires destroyed, and the detailed route below routes each of them again on its moved guides
+# clock nets
+# every clock net keeps its wires, so the clock arrivals stay those of the extraction that the repair used. the guides of the
+# clock nets above the leaf level are moved up again all the same, in case the router takes up a clock wire beside a change
 source $::env(NCE_SCRIPTS)/clock_guides.tcl
 source $::env(NCE_SCRIPTS)/clock_rows.tcl
-foreach net $upper {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set signatures [clock_wire_signatures]
+eco_detailed_route 7_eco_hold
+set changed {}
+dict for {name signature} [clock_wire_signatures] {
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
+    lappend changed $name
   }
 }
-puts "eco_hold: [llength $upper] clock nets above the leaf level rerouted"
-
-# the router can stop with DRT-1231 on a pin of an untouched net next to the change. that net's wires are
-# destroyed as well and the route is run again
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_hold_drc.rpt -or_seed 7 -verbose 1} message]} {
-    break
-  }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set channel [open $log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-      continue
-    }
-    puts "eco_hold: rerouting [[$iterm getNet] getName] for $pin"
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-  }
-}
+puts "eco_hold: [llength $changed] clock nets have new wires after the detailed route: $changed"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,87 @@
+# detailed route of an ECO, shared by its two routed stages
+# the router can stop with DRT-1231 on a pin of an untouched net next to the change; that net's wires are destroyed as well
+# and the route is run again. a route that ends with markers has the wires of every net in a marker destroyed, and is run
+# once more on the guides that those nets keep. markers left after that stand in the report and fail sign-off's drc
+proc eco_detailed_route {stage} {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/${stage}_drc.rpt
+  set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  for {set round 1} {1} {incr round} {
+    for {set attempt 1} {1} {incr attempt} {
+      file delete -force $report
+      if {![catch {detailed_route -output_drc $report -or_seed 7 -verbose 1} message]} {
+        break
+      }
+      if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+        error $message
+      }
+      set channel [open $log]
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+      close $channel
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+          continue
+        }
+        puts "$stage: rerouting [[$iterm getNet] getName] for $pin"
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+
+    # markers and their nets
+    set markers 0
+    set nets [dict create]
+    if {[file exists $report]} {
+      set channel [open $report]
+      foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*violation type:} $line]} {
+          incr markers
+        } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+          foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+              set net [$block findNet $name]
+              if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets $name $net
+              }
+            }
+          }
+        }
+      }
+      close $channel
+    } else {
+      set channel [open $log]
+      set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
+      close $channel
+      if {[llength $counts] == 0} {
+        error "$stage: the router wrote neither a marker report nor a violation count"
+      }
+      set markers [lindex $counts end]
+    }
+    puts "$stage: detailed route round $round ends with $markers markers on [dict size $nets] signal nets"
+    if {$markers == 0 || $round == 2} {
+      return $markers
+    }
+    if {[dict size $nets] == 0} {
+      error "$stage: $markers markers name no signal net to route again"
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+
+# wires of the clock nets
+# a signature of each clock net's wire (its length and its number of entries), to count the clock nets that a route changed
+proc clock_wire_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    dict set signatures [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire length]"}]
+  }
+  return $signatures
+}

@@ -54,7 +54,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 |---|---|
 | `make ci` | the test command: the model test, `signoff run --only lock,design,bench,coverage,mutants` and the four-state reset check with its self-test, beside the flow through global placement with its log checks, after which `signoff run --early`, the floorplan check with its wrong input and the scan shift simulation with its self-test run together on the placed database |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow` |
-| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks, hold repair, the upper clock nets routed again on their moved guides, then its report and GDS |
+| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
 | `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check, the clock, cell and pin measurements, the scan shift simulation and the four-state reset check |
 | `python3 model/gen_cases.py` | regenerates the testbench cases |
