@@ -1,4 +1,8 @@
 # detailed route of an ECO, shared by its two routed stages
+# the tree's non-default rule (double spacing) is taken off every net that keeps its wires. on the unchanged base database
+# of run r08 the router counted 78 spacing markers (25 on M1, 53 on M2, none over 0.14 um long), every one between a net
+# with the rule and an M1 rail or a signal net, and kept all 78 through two iterations on wires that it was not asked to
+# route. nets that are routed again keep the rule
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change; that net's wires are destroyed as well
 # and the route is run again. a route that ends with markers has the wires of every net in a marker destroyed, and is run
 # once more on the guides that those nets keep. markers left after that stand in the report and fail sign-off's drc
@@ -6,10 +10,22 @@ proc eco_detailed_route {stage} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/${stage}_drc.rpt
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "$stage: non-default rule taken off $cleared nets that keep their wires"
+
+  # the first round is kept short, since each iteration walks the whole block and a marker that the router cannot mend
+  # would hold it to the end
   for {set round 1} {1} {incr round} {
+    set iterations [expr {$round == 1 ? [list -droute_end_iter 1] : {}}]
     for {set attempt 1} {1} {incr attempt} {
       file delete -force $report
-      if {![catch {detailed_route -output_drc $report -or_seed 7 -verbose 1} message]} {
+      if {![catch {detailed_route -output_drc $report -or_seed 7 -verbose 1 {*}$iterations} message]} {
         break
       }
       if {$attempt == 3 || ![string match *DRT-1231* $message]} {
