@@ -768,3 +768,5 @@ RTL freeze
 ----------
 
 The RTL was frozen at ``MODELS`` = 5 with the sources of commit 00395b4. The outline above was derived from its synthesized netlist and is fixed in the floorplan script, and line and branch coverage run in continuous integration. One fix was made after the freeze, in commit d76ef24: the sweeps of the resets run found BVALID and RVALID high in the first cycle of a configuration reset, against Fibrolite-NCE Interface, section Resets, so the two valids now leave their registers through the reset gate that the readies have. The change adds two gates, leaves the outline as it is, and was made in the RTL rather than as an ECO, because the design was then rebuilt from synthesis in run r06. A later change to the design is made as an ECO on the signed-off database, with the RTL and scripts kept as they are.
+
+Release 1.0 is the design of commit 553ba82 as run r08 built and judged it, with the sources frozen above and the flow and ECO of that commit. ``signoff run signoff/nce.toml`` gave SIGNOFF PASS on run r08, and the release bars passed. One requirement is not met in it: 21 wires of clock nets above the leaf level lie on M2 to M4 (section Clock structure), a miss that is listed with the release.

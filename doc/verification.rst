@@ -248,7 +248,7 @@ Start state
 
 The sign-off bench check builds the testbench with Verilator's ``--x-initial unique`` and starts each run with ``+verilator+seed+1`` alone. Without ``+verilator+rand+reset+2`` that option sets every variable to zero at time zero, so the RTL runs of the sign-off command start from all zeros, and only explicit unknown values, such as a macro model's output after an edge without ``ce_in``, are drawn from the seed. Random start states come from the command's gate-level runs, which run every testbench run on the synthesized and on the final netlist from three random states and from all ones. The four-state check below starts every flip-flop and macro row unknown.
 
-The gate-level runs of runs r06 and r07 passed from three random states and from all ones. The testbench, built with the same options, was run outside the sign-off command with ``+verilator+rand+reset+2`` and seeds 1, 2 and 3, and with ``+verilator+rand+reset+1`` (all ones). With seeds 1 and 3 and with all ones every run gave the same verdict as from zeros. With seed 2 every run stops on the first clk edge, before either reset has acted, on the overflow assertion at line 285 of ``rtl/nce_output.sv``. The assertion is enabled while the synchronized core reset is low, so it judges the random state before the first reset. Seeds 4 to 10, tried on the short_blocks run, pass.
+The gate-level runs of runs r06, r07 and r08 passed from three random states and from all ones. The testbench, built with the same options, was run outside the sign-off command with ``+verilator+rand+reset+2`` and seeds 1, 2 and 3, and with ``+verilator+rand+reset+1`` (all ones). With seeds 1 and 3 and with all ones every run gave the same verdict as from zeros. With seed 2 every run stops on the first clk edge, before either reset has acted, on the overflow assertion at line 285 of ``rtl/nce_output.sv``. The assertion is enabled while the synchronized core reset is low, so it judges the random state before the first reset. Seeds 4 to 10, tried on the short_blocks run, pass.
 
 Four-state reset check
 ----------------------
@@ -260,7 +260,7 @@ Four-state reset check
 Netlists and layout
 -------------------
 
-The whole ``signoff run signoff/nce.toml`` of run r07 (``make signoff`` from a clean checkout of commit ef44d37, sign-off at commit 40b4cc8 with the same tree) ran every testbench run on the synthesized and final netlists from three random start states and from all ones, and all 22 items passed. Its RTL-to-netlist check, equivalence, setup in both modes at every corner, crossings, electrical limits, LVS by metal tracing and DRC passed. Hold at FF failed by 5.7 ps on two scan hops in both modes, and the miss is listed in the sign-off configuration's pending list (``runs/r07_signoff.rst``). ``scripts/scan/run.sh`` shifted its pattern through all 16 chains of r07's final database (``SCAN PASS``), and ``scripts/xcheck/run.sh`` passed.
+The whole ``signoff run signoff/nce.toml`` of run r08 (``make signoff`` on the sources of commit 553ba82, with the base stages of a clean clone of commit 9dfcee0, whose base inputs are the same; ``runs/r08_signoff.rst``) ran every testbench run on the synthesized and final netlists from three random start states and from all ones, and all 22 items passed. Its RTL-to-netlist check, equivalence, setup and hold in both modes at every corner, crossings, electrical limits, LVS by metal tracing and DRC passed, and its verdict was SIGNOFF PASS. ``scripts/scan/run.sh`` shifted its pattern through all 16 chains of r08's final database (``SCAN PASS``), and ``scripts/xcheck/run.sh`` passed.
 
 Not verified yet
 ----------------
@@ -269,6 +269,6 @@ The following are not verified yet:
 
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
-* the scan stitch fix of commit bc5d696, which no run has used yet.
+* the ECO's count of clock nets whose wires changed. It compares each wire's length and number of entries, and counted all 574 clock nets as changed after each detailed route of run r08, so it does not follow the geometry, probably because the router writes every net's wire again. The extracted capacitances of r08 show 17 clock nets changed by at most 0.017 fF.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -126,5 +126,25 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 0 router, 0 KLayout
      - 9,588
      - 70,506
+   * - r08
+     - 553ba82, MODELS = 5
+     - GDS (``make final`` from a clean clone of 9dfcee0, the same base inputs), base variant
+     - +84.8 (flow)
+     - 0
+     - -20.6 (flow)
+     - 0
+     - 0 router
+     - \-
+     - \-
+   * - r08
+     - 553ba82, MODELS = 5
+     - ECO and the whole ``signoff run`` (SIGNOFF PASS; the project's clock-layer rule reads 21)
+     - +84.6
+     - 0
+     - +5.1
+     - 0
+     - 1 router, 0 KLayout
+     - 9,588
+     - 70,506
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.

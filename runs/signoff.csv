@@ -6,11 +6,11 @@ nce,die_area_um2,35047
 nce,die_aspect,1.4
 nce,excepted_endpoints,8
 nce,exceptions,10
-nce,hold_slack_ns,-0.005745
+nce,hold_slack_ns,0.005077
 nce,max_delays_ns,3.75
 nce,period_ns,1.25
-nce,power_mw,72.4352
-nce,setup_slack_ns,0.087849
+nce,power_mw,72.4166
+nce,setup_slack_ns,0.084583
 nce,synth_cells,69700
 nce,timed_endpoints,38016
-nce,wire_length_um,345877
+nce,wire_length_um,345881

@@ -2,34 +2,34 @@
 
 Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer ASIC. It takes 2-bit base codes on a 32-bit AXI4-Stream, predicts each base as two binary decisions from five context models (orders 4, 8, 12, 16 and 20 in eight SRAM macros), mixes their predictions in a logistic mixer that learns online, and codes the decisions with two binary arithmetic coders whose bytes leave on a 64-bit AXI4-Stream. It is a flat hardened block `nce` on ASAP7, at 800 MHz, one base every two cycles.
 
-<img src="runs/r07_routed.png" width="420" alt="routed layout of run r07">
+<img src="runs/r08_routed.png" width="420" alt="routed layout of run r08">
 
-**Status: not signed off, and release 1.0 is not declared.** Run r07 is a `make signoff` from a clean checkout of commit ef44d37 (see `runs/r07_signoff.rst`). Its sign-off ran at commit 40b4cc8, whose tree is the same. The verdict is SIGNOFF FAIL on slack, electrical and crossings. Electrical and crossings failed only because their pending rows from r06 had nothing left under them, and those rows are removed. Hold at FF misses by 5.7 ps on two scan hops, because the ECO routes the upper clock nets again after its hold repair. That miss stands in `signoff/pending` with its cause and two attempts. The slew and crossings failures of run r06 are fixed in r07. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 (10 in r06). Every other check of sign-off passed on r07, and of the project's scripts only the rule check fails, on the clock-layer count.
+**Status: release 1.0, SIGNOFF PASS, with one project rule open.** Release 1.0 is the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`). In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS and `signoff run signoff/nce.toml --release` passed the release bars. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 against the M5-to-M7 rule for clock nets above the leaf level. That rule is not met, so `make signoff` ends with an error and the block does not meet every requirement. The miss stands in `signoff/pending` with its figure, cause and three attempts. The hold miss of run r07 is fixed in r08, where the ECO repairs hold on an extraction of the final clock wires.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +87.8 ps; both modes and every corner pass (`slack`) | r07 |
-| Hold at FF | 8 ps uncertainty | -5.7 ps on two scan hops in both modes at FF (+3.6 ps at TT, +12.7 ps at SS), after a hold ECO of 5 buffers; open | r07 |
-| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 3.3 ps at SS and 2.3 ps at FF, cfg_clk early (at most 15, `scripts/measure_clock.tcl`) | r07 |
-| Clock skew | at most 80 ps | 60.4 ps at SS, 57.2 ps at FF | r07 |
-| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes, crossings pass | r07 |
-| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r07 sign-off bench |
-| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r07 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass; worst scan-enable pin 0.217 ns at SS before the ECO (0.3695 ns in r06) | r07 |
-| SLVT share | at most 28% of cells | 18.36% | r07 |
-| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 59.01% routed | r07 |
-| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r07 |
-| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 70,506 routed at MODELS = 5 | r07 |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r07 |
-| Static IR drop | 3% per rail | 2.09% worst rail at 72.4 mW (sign-off `ir`, bumps every 50 um, 16 um pads) | r07 |
-| Clock routing above leaf level | M5 to M7 | 21 wires on M2 to M4 (`scripts/rule_check.tcl`), 10 in r06 and 77 in r05; open | r07 |
-| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r07 |
-| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r07 |
-| DRC | kit deck clean | 0 markers of the kit deck | r07 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +84.6 ps; both modes and every corner pass (`slack`) | r08 |
+| Hold at FF | 8 ps uncertainty | +5.1 ps at FF in both modes (+13.0 ps at TT, +13.2 ps at SS), after a hold ECO of 5 buffers | r08 |
+| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 0.2 ps at SS (cfg_clk late) and 0.4 ps at FF (cfg_clk early), at most 15 (`scripts/measure_clock.tcl`) | r08 |
+| Clock skew | at most 80 ps | 59.3 ps at SS, 54.7 ps at FF | r08 |
+| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes, crossings pass | r08 |
+| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r08 sign-off bench |
+| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r08 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (`electrical`); 0.3695 ns on scan-enable pins in r06, fixed in r07 | r08 |
+| SLVT share | at most 28% of cells | 18.36% | r08 |
+| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 59.01% routed | r08 |
+| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r08 |
+| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 70,506 routed at MODELS = 5 | r08 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r08 |
+| Static IR drop | 3% per rail | 2.08% worst rail (VSS) at 72.4 mW (sign-off `ir`, bumps every 50 um, 16 um pads) | r08 |
+| Clock routing above leaf level | M5 to M7 | 21 wires on M2 to M4 (`scripts/rule_check.tcl`), 10 in r06 and 77 in r05; open | r08 |
+| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r08 |
+| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r08 |
+| DRC | kit deck clean | 0 markers of the kit deck | r08 |
 
-Every figure comes from run r07 (`runs/runs.rst`, `runs/signoff.csv`). Macro figures rest on the typical-only macro views and are estimates.
+Every figure comes from run r08 on the sources of commit 553ba82 (`runs/r08_signoff.rst`, `runs/runs.rst`, `runs/signoff.csv`). Macro figures rest on the typical-only macro views and are estimates.
 
 ## Layout
 
@@ -61,4 +61,4 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure and cause. The hold miss of r07 comes from the ECO's order of work: it repairs hold on one extraction and then routes the clock nets above the leaf level again, which moved two scan hops by more than its 5 ps margin. A second hold pass after the reroute did not route clean, and a 15 ps margin asked for more buffers than the ECO allows, so the next run should route the clock nets first and repair hold on their extraction. The clock-layer rule fell from 77 (r05) to 10 (r06) over three attempts and reads 21 in r07, whose placement differs (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`, `runs/r07_signoff.rst`); eight of the 21 are pin-access wires just over the 1 um allowance. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+Each open item stands in `signoff/pending` with its figure and cause. The clock-layer rule fell from 77 (r05) to 10 (r06) over three attempts and reads 21 in r07 and r08, whose placement differs from r06's (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`, `runs/r08_signoff.rst`). Nine of the 21 are pin-access wires just over the 1 um allowance. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock. The ECO's detailed route of r08 left one router marker next to a hold buffer, which sign-off's DRC and LVS do not find, and the ECO's count of changed clock wires does not follow their geometry (`doc/verification.rst`).
