@@ -4,7 +4,7 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 
 <img src="runs/r08_routed.png" width="420" alt="routed layout of run r08">
 
-**Status: release 1.0, SIGNOFF PASS, with one project rule open.** Release 1.0 is the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`). In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS and `signoff run signoff/nce.toml --release` passed the release bars. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 against the M5-to-M7 rule for clock nets above the leaf level. That rule is not met, so `make signoff` ends with an error and the block does not meet every requirement. The miss stands in `signoff/pending` with its figure, cause and three attempts. The hold miss of run r07 is fixed in r08, where the ECO repairs hold on an extraction of the final clock wires.
+**Status: release 1.0, SIGNOFF PASS, with one project rule open.** Release 1.0 is the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`). In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS and `signoff run signoff/nce.toml --release` passed the release bars. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 against the M5-to-M7 rule for clock nets above the leaf level. That rule is not met, so `make signoff` ends with an error, and the block is not signed off against that rule. The miss stands in `signoff/pending` with its figure, cause and three attempts. The hold miss of run r07 is fixed in r08, where the ECO repairs hold on an extraction of the final clock wires.
 
 ## Targets and results
 
