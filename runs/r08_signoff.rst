@@ -64,7 +64,7 @@ Router markers
 
 The first ECO of this run (commit 51bf067) stopped making progress in its clock stage. Its detailed route, with only one chain net to route, found 78 spacing markers in its first iteration (25 on M1, 53 on M2) and kept all 78 through the next. A detailed route of the unchanged base database, run alone, gave the same 78. Every marker lay between a root net of the clock tree, which carries the tree's non-default rule of double spacing, and an M1 rail or a signal net. Each iteration walks the whole block in about 8 minutes, so the run was stopped at 22:15. Commit 553ba82 takes the rule off each net that keeps its wires before the ECO's detailed route, and the clock stage then routed with no marker.
 
-The hold stage left one router marker: an M2 short between ``net11213`` (the output of hold buffer ``hold11230`` to the SI pin of ``table16/row_valid[275]``) and ``table16/net6152`` at (136.47, 102.82) um, where ``hold11230`` abuts ``table16/_8886_`` (OA21x2), whose A1 pin that net drives. Routing both nets again in the second round left the same marker. Sign-off's LVS found no short and its DRC deck no marker, so the marker is the router's own. A free site on each side of every added cell would remove it, and is not in this run.
+The hold stage left one router marker: an M2 short between ``net11213`` (the output of hold buffer ``hold11230`` to the SI pin of ``table16/row_valid[275]``) and ``table16/net6152`` at (136.47, 102.82) um, where ``hold11230`` abuts ``table16/_8886_`` (OA21x2), whose A1 pin that net drives. Routing both nets again in the second round left the same marker. Sign-off's LVS found no short and its DRC deck no marker, so the marker is the router's own. A free site on each side of every added cell is the likely fix, and was not tried in a run.
 
 Worst paths of sign-off, in each mode:
 
