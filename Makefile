@@ -89,7 +89,7 @@ views: eco
 # every clock net's wires as they are
 FINAL = $(FLOW_TREE)/results/asap7/nce/eco
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_clock_route.tcl flow/scripts/eco_hold.tcl \
-	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl
+	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl flow/scripts/clock_wire_self_test.tcl
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
@@ -109,6 +109,12 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		NCE_DB_IN=$(abspath $(FINAL))/6_0_clocked_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_clocked.spef \
 		NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
+# the ECO's clock-wire check must name a clock wire moved by one track
+	NCE_DB=$(abspath $(FINAL))/6_1_fill.odb NCE_SCRIPTS=$(CURDIR)/flow/scripts \
+		openroad -no_init -no_splash -exit flow/scripts/clock_wire_self_test.tcl > $(FINAL)/clock_wire_self_test.log; \
+		status=$$?; cat $(FINAL)/clock_wire_self_test.log; \
+		test $$status -eq 0 && grep -q '^clock_wire_self_test: PASS' $(FINAL)/clock_wire_self_test.log || \
+		{ echo "eco: the clock-wire check did not name the moved wire" >&2; exit 1; }
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -262,6 +262,13 @@ Netlists and layout
 
 The whole ``signoff run signoff/nce.toml`` of run r08 (``make signoff`` on the sources of commit 553ba82, with the base stages of a clean clone of commit 9dfcee0, whose base inputs are the same; ``runs/r08_signoff.rst``) ran every testbench run on the synthesized and final netlists from three random start states and from all ones, and all 22 items passed. Its RTL-to-netlist check, equivalence, setup and hold in both modes at every corner, crossings, electrical limits, LVS by metal tracing and DRC passed, and its verdict was SIGNOFF PASS. ``scripts/scan/run.sh`` shifted its pattern through all 16 chains of r08's final database (``SCAN PASS``), and ``scripts/xcheck/run.sh`` passed.
 
+ECO clock-wire check
+--------------------
+
+Each routed stage of the ECO reads the geometry of every clock net's wire before and after its detailed route and prints the clock nets whose geometry changed (``clock_wire_geometry`` and ``changed_clock_wires`` in ``flow/scripts/eco_route.tcl``). The geometry is the wire's segments merged into maximal runs on each layer and track, with its vias by name and place, because the router writes an unchanged wire again with other segment breaks. The check of run r08 and earlier compared each wire's length and number of entries. Its length was the text of a pointer to a 64-bit integer, which differs on every call, so every one of the 574 clock nets read as changed. On r08's databases the new check finds no clock net changed by the hold stage's route, from the database before it (``6_0_clocked_named.odb``) to the one after it (``6_1_fill.odb``).
+
+``flow/scripts/clock_wire_self_test.tcl`` runs the check on a bad input after the ECO's last route, as a step of ``make eco``. It takes a clock net whose wire, decoded and written again unmoved, reads as unchanged. It then writes that wire again moved by one M5 pitch (0.048 um) along x, and passes only if the check names that net and no other. On r08's final database it chose ``clock_table12``, and the check named that net alone.
+
 Not verified yet
 ----------------
 
@@ -269,6 +276,5 @@ The following are not verified yet:
 
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
-* the ECO's count of clock nets whose wires changed. It compares each wire's length and number of entries, and counted all 574 clock nets as changed after each detailed route of run r08, so it does not follow the geometry, probably because the router writes every net's wire again. The extracted capacitances of r08 show 17 clock nets changed by at most 0.017 fF.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -77,8 +77,13 @@ if {$change > 0} {
   }
 }
 
-# legalize the added stages only
+# legalize the added stages only, each with a free site on either side, as for the hold buffers
 source $::env(NCE_SCRIPTS)/padding.tcl
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -114,15 +119,13 @@ source $::env(NCE_SCRIPTS)/clock_guides.tcl
 source $::env(NCE_SCRIPTS)/clock_rows.tcl
 puts [format "eco_clock_route: cfg_clk delay chain %+d stages, %d chain nets routed again" $change [llength $chain_nets]]
 
-set signatures [clock_wire_signatures]
+# the chain's nets are routed on their moved guides alongside every other net's wires. a trial of the flow's method here, with the
+# free M2 to M4 of an area 3 um round the chain's pins obstructed and every shape that other nets keep there left 0.04 um clear,
+# gave the router 411 markers in its first iteration on r08's database, and was stopped
+set geometry [clock_wire_geometry]
 eco_detailed_route 7_eco_clock_route
-set changed 0
-dict for {name signature} [clock_wire_signatures] {
-  if {[dict exists $signatures $name] && [dict get $signatures $name] ne "none" && [dict get $signatures $name] ne $signature} {
-    incr changed
-  }
-}
-puts "eco_clock_route: $changed clock nets outside the chain have new wires after the detailed route"
+set changed [changed_clock_wires $geometry [clock_wire_geometry]]
+puts "eco_clock_route: [llength $changed] clock nets outside the chain have wires of new geometry after the detailed route: $changed"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

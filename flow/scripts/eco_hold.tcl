@@ -50,8 +50,17 @@ puts [format "eco_hold: cfg_clk lags clk by %.1f ps at FF on the extraction of t
 repair_timing -hold -hold_margin 5 -setup_margin 20 -max_buffer_percent 1 -verbose
 
 # legalize new cells only
-# unchanged cells are locked so that hold buffers settle into free sites and no other cell moves
+# unchanged cells are locked so that hold buffers settle into free sites and no other cell moves. every added cell keeps a free
+# site on each side: in run r08 a hold buffer that abutted a neighbour left the router an M2 short at its output pin
 source $::env(NCE_SCRIPTS)/padding.tcl
+set padded_added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    dpl::set_padding_inst $inst 1 1
+    incr padded_added
+  }
+}
+puts "eco_hold: one free site kept each side of $padded_added added cells"
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -106,15 +115,10 @@ global_route -end_incremental -allow_congestion
 # clock nets above the leaf level are moved up again all the same, in case the router takes up a clock wire beside a change
 source $::env(NCE_SCRIPTS)/clock_guides.tcl
 source $::env(NCE_SCRIPTS)/clock_rows.tcl
-set signatures [clock_wire_signatures]
+set geometry [clock_wire_geometry]
 eco_detailed_route 7_eco_hold
-set changed {}
-dict for {name signature} [clock_wire_signatures] {
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne $signature} {
-    lappend changed $name
-  }
-}
-puts "eco_hold: [llength $changed] clock nets have new wires after the detailed route: $changed"
+set changed [changed_clock_wires $geometry [clock_wire_geometry]]
+puts "eco_hold: [llength $changed] clock nets have wires of new geometry after the detailed route: $changed"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

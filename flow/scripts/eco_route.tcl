@@ -89,15 +89,69 @@ proc eco_detailed_route {stage} {
 }
 
 # wires of the clock nets
-# a signature of each clock net's wire (its length and its number of entries), to count the clock nets that a route changed
-proc clock_wire_signatures {} {
-  set signatures [dict create]
+# the geometry of each clock net's wire: its segments merged into maximal runs on each layer and track, and its vias by name and
+# place. the router writes an unchanged net's wire again with other segment breaks, so the runs are merged before they are compared
+proc clock_wire_geometry {} {
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  set geometry [dict create]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
-    dict set signatures [$net getName] [expr {$wire eq "NULL" ? "none" : "[$wire getLength] [$wire length]"}]
+    if {$wire eq "NULL"} {
+      dict set geometry [$net getName] none
+      continue
+    }
+    set runs [dict create]
+    set vias {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [$shape getBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+          lappend vias "via $name $x0 $y0 $x1 $y1"
+        } elseif {$x1 - $x0 >= $y1 - $y0} {
+          dict lappend runs "[[$shape getTechLayer] getName] h $y0 $y1" [list $x0 $x1]
+        } else {
+          dict lappend runs "[[$shape getTechLayer] getName] v $x0 $x1" [list $y0 $y1]
+        }
+      }
+    }
+    set merged {}
+    dict for {key spans} $runs {
+      set current {}
+      foreach span [lsort -integer -index 0 $spans] {
+        lassign $span low high
+        if {$current ne "" && $low <= [lindex $current 1]} {
+          lset current 1 [expr {max([lindex $current 1], $high)}]
+        } else {
+          if {$current ne ""} {
+            lappend merged "$key $current"
+          }
+          set current [list $low $high]
+        }
+      }
+      lappend merged "$key $current"
+    }
+    dict set geometry [$net getName] [lsort [concat $merged [lsort -unique $vias]]]
   }
-  return $signatures
+  return $geometry
+}
+
+# the clock nets whose geometry differs between two readings; a net with no wire in the first reading is left out
+proc changed_clock_wires {before after} {
+  set changed {}
+  dict for {name geometry} $after {
+    if {[dict exists $before $name] && [dict get $before $name] ne "none" && [dict get $before $name] ne $geometry} {
+      lappend changed $name
+    }
+  }
+  return $changed
 }
