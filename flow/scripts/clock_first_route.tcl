@@ -43,19 +43,56 @@ foreach net $upper {
 }
 puts "clock_first_route: $routed of [llength $upper] clock nets above the leaf level routed first; obstructions removed, guides restored"
 
-# the clock nets are held while the flow's route runs: marked special, their wires stand as fixed shapes that the router routes
-# around and never takes up. routed with the other nets as ordinary nets, on r08's placement, they went from 5 runs on M2 to M4
-# after their own route to 11 after the flow's, since the router took up and rerouted several of them beside signal nets.
-# clock_release.tcl clears the mark after the route
-# their guides are set aside as well, since the router reads the guides of special nets and reports errors on them (DRT-0218)
-set ::nce_held_clock_nets {}
+# the clock nets are held while the flow's route runs. each wire is detached from its net and stands meanwhile as obstructions of
+# its own shapes (via enclosures on M1 aside, which lie on the cell's pin), and the nets' guides are set aside, so the router
+# routes every other net around the clock wires and never takes them up. clock_release.tcl attaches the wires again after the
+# route. left attached, on r08's placement, the clock nets went from 5 runs on M2 to M4 after their own route to 11 after the
+# flow's, since the router took up and rerouted several of them beside signal nets. marked special instead, they crashed the
+# router as it wrote its access points (odb::dbITerm::setAccessPoint)
+set tech [ord::get_db_tech]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set iterator [odb::dbWirePathItr]
+set ::nce_held_clock_wires {}
+set ::nce_held_obstructions {}
 foreach net $upper {
-  $net setSpecial
-  lappend ::nce_held_clock_nets [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [$shape getBox]
+      if {![$shape isVia]} {
+        lappend ::nce_held_obstructions [odb::dbObstruction_create $block [$shape getTechLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_box [$via getBBox]
+      foreach via_shape [$via getBoxes] {
+        set layer [$via_shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] eq "M1"} {
+          continue
+        }
+        lappend ::nce_held_obstructions [odb::dbObstruction_create $block $layer \
+          [expr {[$via_shape xMin] - [$via_box xMin] + [$box xMin]}] [expr {[$via_shape yMin] - [$via_box yMin] + [$box yMin]}] \
+          [expr {[$via_shape xMax] - [$via_box xMin] + [$box xMin]}] [expr {[$via_shape yMax] - [$via_box yMin] + [$box yMin]}]]
+      }
+    }
+  }
+  $wire detach
+  lappend ::nce_held_clock_wires [list [$net getName] $wire]
 }
 set ::nce_held_clock_guides {}
 foreach entry [set_guides_aside $upper] {
   lassign $entry net guides
   lappend ::nce_held_clock_guides [list [$net getName] $guides]
 }
-puts "clock_first_route: [llength $::nce_held_clock_nets] clock nets held as special nets for the flow's detailed route"
+puts "clock_first_route: [llength $::nce_held_clock_wires] clock wires held as [llength $::nce_held_obstructions] obstructions\
+  for the flow's detailed route"

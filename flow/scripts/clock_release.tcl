@@ -1,14 +1,16 @@
-# the clock nets held during the flow's detailed route (clock_first_route.tcl) become ordinary nets again, with their wires and
-# their guides
+# the clock wires held during the flow's detailed route (clock_first_route.tcl) go back to their nets, with their guides, and the
+# obstructions that stood for them are removed
 set block [ord::get_db_block]
-set released 0
-foreach name $::nce_held_clock_nets {
+foreach obstruction $::nce_held_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+foreach entry $::nce_held_clock_wires {
+  lassign $entry name wire
   set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "clock_release: held clock net $name is gone"
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    error "clock_release: held clock net $name is gone or was routed meanwhile"
   }
-  $net clearSpecial
-  incr released
+  $wire attach $net
 }
 set aside {}
 foreach entry $::nce_held_clock_guides {
@@ -16,4 +18,5 @@ foreach entry $::nce_held_clock_guides {
   lappend aside [list [$block findNet $name] $guides]
 }
 restore_guides $aside
-puts "clock_release: $released clock nets released after the detailed route, guides of [llength $aside] restored"
+puts "clock_release: [llength $::nce_held_clock_wires] clock wires attached again and [llength $::nce_held_obstructions] obstructions removed,\
+  guides of [llength $aside] nets restored"
