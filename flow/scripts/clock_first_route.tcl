@@ -49,6 +49,12 @@ puts "clock_first_route: $routed of [llength $upper] clock nets above the leaf l
 # route. left attached, on r08's placement, the clock nets went from 5 runs on M2 to M4 after their own route to 11 after the
 # flow's, since the router took up and rerouted several of them beside signal nets. marked special instead, they crashed the
 # router as it wrote its access points (odb::dbITerm::setAccessPoint)
+# the flow checks after this hook that global routes exist, and the global router loads them from the database only where every
+# net has guides (run r09's first attempt stopped there, once these nets' guides were set aside). they are loaded here, while
+# every net still has its guides, and the flow's check then reads them from memory
+if {![grt::have_routes]} {
+  error "clock_first_route: no global routes in the database"
+}
 set tech [ord::get_db_tech]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
