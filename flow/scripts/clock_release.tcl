@@ -1,4 +1,4 @@
-# the clock wires held during the flow's detailed route (clock_first_route.tcl) go back to their nets, with their guides, and the
+# the clock wires held during the flow's detailed route (clock_hold.tcl) go back to their nets, with their guides, and the
 # obstructions that stood for them are removed
 set block [ord::get_db_block]
 foreach obstruction $::nce_held_obstructions {
