@@ -30,8 +30,19 @@ cts:
 route:
 	$(ORFS) route
 
+# the clock nets above the leaf level are routed between global and detailed routing, in a session of their own, and the
+# global-route database is written again with their wires; the stamp records that it holds them
 final:
+	$(ORFS) grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt_clock.stamp
 	$(ORFS) finish
+
+$(RESULTS)/5_1_grt_clock.stamp: $(RESULTS)/5_1_grt.odb flow/scripts/clock_first_route.tcl flow/scripts/clock_alone.tcl flow/scripts/clock_guides.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_first_route.tcl RUN_LOG_NAME_STEM=5_1_grt_clock \
+		NCE_DB_IN=$(abspath $(RESULTS))/5_1_grt.odb NCE_DB_OUT=$(abspath $(RESULTS))/5_1_grt_clock.odb
+	mv $(RESULTS)/5_1_grt_clock.odb $(RESULTS)/5_1_grt.odb
+	touch $@
 
 gds:
 	$(ORFS) gds

@@ -69,7 +69,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/padding.tcl
-export POST_GLOBAL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_first_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_hold.tcl
 export POST_DETAIL_ROUTE_TCL = $(NCE_SCRIPTS)/clock_release.tcl
 export OR_SEED = 7

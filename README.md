@@ -38,8 +38,8 @@ Every figure comes from run r08 on the sources of commit 553ba82 (`runs/r08_sign
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the project's own models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model (encoder and decoder), its test, and the generator of `tests/cases/` |
-| `flow/` | ORFS configuration, constraints by mode, the floorplan, power-grid, padding, scan, clock and route-guide hooks, the hold ECO and the view scripts |
-| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points |
+| `flow/` | ORFS configuration, constraints by mode, the floorplan, power-grid, padding, scan and clock hooks, the stage that routes the upper clock nets first and the route hooks that hold their wires, the hold ECO and the view scripts |
+| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points, and the listing of what surrounds each wire that the clock-layer rule counts |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface and integration notes, design review, verification |
 | `runs/` | run table and records |
@@ -54,7 +54,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 |---|---|
 | `make ci` | the test command: the model test, `signoff run --only lock,design,bench,coverage,mutants` and the four-state reset check with its self-test, beside the flow through global placement with its log checks, after which `signoff run --early`, the floorplan check with its wrong input and the scan shift simulation with its self-test run together on the placed database |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow` |
-| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are, then its report and GDS |
+| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, the clock-wire check run on a wire moved by one track, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
 | `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check, the clock, cell and pin measurements, the scan shift simulation and the four-state reset check |
 | `python3 model/gen_cases.py` | regenerates the testbench cases |
