@@ -1,7 +1,16 @@
 r09: make signoff with the clock nets routed first
 ==================================================
 
-RUN_HISTORY
+The run was started by ``make signoff`` from a clean clone of commit b30812e, with ``build/`` on a new folder under /var/cache and eight threads (``NUM_CORES`` = 8), at 05:22 UTC. Synthesis, floorplan, placement, clock tree and global routing gave r08's figures (the same flow and sources; 0 overflow, 33.7% of M2, 27.0% of M3, 16.2% of M4, 4.4% of M5 and 2.3% of M6 in use). It then stopped three times at the detailed route, and each time the fault was fixed in a new commit, the clone was moved to it, and ``make signoff`` went on from the stage that the fix changed, in the same build folder:
+
+1. b30812e, 06:02 UTC: after the clock nets' own route, the flow stopped on its check that global routes exist (``detail_route.tcl``). The global router loads its routes from the database only where every net has guides, and the hook had set the held nets' guides aside. Commit d0a53fc loads them first.
+2. d0a53fc, stopped at 06:51 UTC: the flow's detailed route, in the same session as the clock route, had reached 10% of its first iteration after 27 minutes. The router keeps the design that it read at its first call in a session, so it still saw the clock route's obstructions over the whole die. Commit e58c0fe moved the clock route into a hook after global routing.
+3. e58c0fe, stopped at 07:21 UTC: the global-route stage's pin access came before that hook, so the clock route there did not see its obstructions either and left 35 runs on M2 to M4, as with guides alone (trial T1 below). Commit e820ddb makes the clock route a make step of its own between global and detailed routing, which reads and rewrites the global-route database.
+
+From 07:22 UTC the run went on from commit e820ddb: global routing again, the clock route in its own session (13 minutes, 0 markers, 0 wires on M2 to M4 by ``scripts/rule_check.tcl`` on the global-route database it wrote), then the flow's detailed route with the 106 clock wires held as 15,016 obstructions. The flow's detailed route ended with 0 markers (2,076 s, the same 21,791 markers after its first iteration as trial T10), and the wires were attached again. On the base variant's final database ``scripts/rule_check.tcl`` counts padding 0, reserved M7 0 and clock layers 0 (576 clock nets, 106 above the leaf level). The flow's final report gives setup WNS +77.1 ps and TNS 0 at SS, and hold -18.4 ps with both corners loaded, before the hold ECO (r08's base: +84.8 and -20.6 ps).
+
+This run is therefore not one ``make signoff`` from a single commit, and it did not reach the sign-off command: it was stopped in the ECO at about 08:50 UTC so that the work could land. Sign-off, the project scripts after the ECO, the ECO's padding of added cells, the views and the release run were therefore not run on it, and none of r08's sign-off figures is replaced by it.
+
 
 Changes since r08:
 
@@ -10,7 +19,27 @@ Changes since r08:
 * The ECO's clock-wire check compares merged wire geometry, and ``make eco`` runs it on a wire moved by one track (``clock_wire_self_test.tcl``).
 * ``scripts/clock_layer_causes.tcl`` lists what surrounds each wire that the clock-layer rule counts.
 
-RESULTS
+.. image:: r09_routed.png
+   :width: 600
+
+.. image:: r09_clocks.png
+   :width: 600
+
+.. code-block:: text
+
+   clock_first_route: 702 pin windows, 72 strips between close pins of one net, 1590 obstructions on each of M2 to M4, guides of 71023 other nets set aside
+   [INFO DRT-0199]   Number of violations = 0.      (clock nets alone, 13 min)
+   clock_hold: 106 clock wires held as 15016 obstructions for the flow's detailed route
+   [INFO DRT-0199]   Number of violations = 21791.  (flow's route, first iteration)
+   [INFO DRT-0199]   Number of violations = 0.      (flow's route, 2076 s)
+   clock_release: 106 clock wires attached again and 15016 obstructions removed, guides of 106 nets restored
+   worst slack max 77.1                              (base, flow report)
+   worst slack min -18.4                             (base, flow report, two corners)
+   RULE padding 0
+   RULE reserved_m7 0
+   RULE clock_layers 0                               (base final database)
+
+The pictures are the flow's own final-report pictures of the base variant (all layers, and the clock nets).
 
 Causes of r08's 21 wires
 ------------------------

@@ -146,5 +146,15 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 1 router, 0 KLayout
      - 9,588
      - 70,506
+   * - r09
+     - e820ddb, MODELS = 5
+     - base final; stopped in the ECO
+     - +77.1 (flow)
+     - 0
+     - -18.4 (flow, two corners, before the ECO)
+     - 0
+     - 0 router
+     - \-
+     - \-
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.

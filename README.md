@@ -6,6 +6,8 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 
 **Status: release 1.0, SIGNOFF PASS, with one project rule open.** Release 1.0 is the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`). In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS and `signoff run signoff/nce.toml --release` passed the release bars. The project's rule check counts 0 padding and 0 reserved-track violations and 21 clock wires on M2 to M4 against the M5-to-M7 rule for clock nets above the leaf level. That rule is not met, so `make signoff` ends with an error, and the block is not signed off against that rule. The miss stands in `signoff/pending` with its figure, cause and three attempts. The hold miss of run r07 is fixed in r08, where the ECO repairs hold on an extraction of the final clock wires.
 
+**Toward release 1.1 (not released).** Since commit e820ddb the flow routes the clock nets above the leaf level first and alone, right after global routing, with M2 to M4 closed to them outside their pins, and holds their wires through the flow's detailed route (`doc/specification.rst`, section Clock structure; `runs/r09_signoff.rst`). In run r09 (sources of e820ddb, base stages only) the rule check counts 0 clock wires on M2 to M4 on the base database, against 21 in r08, and the detailed route ended with 0 markers. Run r09 was stopped in the ECO, before sign-off, so release 1.1 is not declared, the clock-layer row stays in `signoff/pending`, and the figures below stay those of r08.
+
 ## Targets and results
 
 | Target | Required | Measured | Run |
@@ -61,4 +63,4 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-Each open item stands in `signoff/pending` with its figure and cause. The clock-layer rule fell from 77 (r05) to 10 (r06) over three attempts and reads 21 in r07 and r08, whose placement differs from r06's (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`, `runs/r08_signoff.rst`). Nine of the 21 are pin-access wires just over the 1 um allowance. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock. The ECO's detailed route of r08 left one router marker next to a hold buffer, which sign-off's DRC and LVS do not find, and the ECO's count of changed clock wires does not follow their geometry (`doc/verification.rst`).
+Each open item stands in `signoff/pending` with its figure and cause. The clock-layer rule fell from 77 (r05) to 10 (r06) over three attempts and reads 21 in r07 and r08, whose placement differs from r06's (`runs/r05b_eco.rst`, `runs/r06_signoff.rst`, `runs/r08_signoff.rst`). The causes of r08's 21 and a fourth method, which reads 0 on r08's placement before the ECO, are in `runs/r09_signoff.rst`. The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock. The ECO's detailed route of r08 left one router marker next to a hold buffer, which sign-off's DRC and LVS do not find; the ECO now keeps a free site beside every cell that it adds, which has not yet been through an ECO run. The ECO's clock-wire check now compares wire geometry and fails on a wire moved by one track (`doc/verification.rst`); its old form compared the text of a pointer and named every clock net.
