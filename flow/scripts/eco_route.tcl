@@ -4,8 +4,11 @@
 # with the rule and an M1 rail or a signal net, and kept all 78 through two iterations on wires that it was not asked to
 # route. nets that are routed again keep the rule
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change; that net's wires are destroyed as well
-# and the route is run again. a route that ends with markers has the wires of every net in a marker destroyed, and is run
-# once more on the guides that those nets keep. markers left after that stand in the report and fail sign-off's drc
+# and the route is run again. a route that ends with markers has the wires of every signal net in a marker destroyed, and is
+# run once more on the guides that those nets keep; a clock net keeps its wires, since routed again on its guides it can take
+# M2 to M4 (on r09's database the markers were 10 end-of-line keep-outs between a clock net's pin-access stack and a signal
+# net's, and clknet_0_clock_coder0, routed again with the signal nets, came back with 1 um of M2). markers left after that
+# stand in the report and fail sign-off's drc
 proc eco_detailed_route {stage} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/${stage}_drc.rpt
@@ -56,7 +59,7 @@ proc eco_detailed_route {stage} {
           foreach source [split [string trim $sources]] {
             if {[regexp {^net:(.+)$} $source -> name]} {
               set net [$block findNet $name]
-              if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+              if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
                 dict set nets $name $net
               }
             }
@@ -78,7 +81,8 @@ proc eco_detailed_route {stage} {
       return $markers
     }
     if {[dict size $nets] == 0} {
-      error "$stage: $markers markers name no signal net to route again"
+      puts "$stage: $markers markers name no signal net to route again; they stand"
+      return $markers
     }
     dict for {name net} $nets {
       if {[$net getWire] ne "NULL"} {
