@@ -100,7 +100,8 @@ views: eco
 # every clock net's wires as they are
 FINAL = $(FLOW_TREE)/results/asap7/nce/eco
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_clock_route.tcl flow/scripts/eco_hold.tcl \
-	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl flow/scripts/clock_wire_self_test.tcl
+	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl flow/scripts/clock_wire_self_test.tcl \
+	flow/scripts/clock_alone.tcl
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds

@@ -178,15 +178,15 @@ proc restore_guides {aside} {
 # placement, with the windows of such pins kept apart, the router still ran 1.1 to 1.7 um of M2 or M3 from a clock gate's output to
 # the buffer that it drives, or between two stages of the cfg_clk chain, through the window of the buffer's own output pin, which
 # lies between them. strips between all pins of one net within 2.5 um, the closest 0.1 um apart, left the router 41 markers that it
-# did not clear
-proc clock_pin_strips {nets} {
+# did not clear. far_um sets the least gap between the pins; the ECO, which has no obstruction over the area, gives a smaller one
+proc clock_pin_strips {nets {far_um 0.9}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set reach [expr {round(0.36 * $dbu)}]
   set beyond [expr {round(0.5 * $dbu)}]
   set near [expr {round(2.5 * $dbu)}]
-  set far [expr {round(0.9 * $dbu)}]
+  set far [expr {round($far_um * $dbu)}]
   set width [expr {round(0.05 * $dbu)}]
   set strips {}
   foreach net $nets {

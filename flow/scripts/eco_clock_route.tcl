@@ -122,8 +122,26 @@ puts [format "eco_clock_route: cfg_clk delay chain %+d stages, %d chain nets rou
 # the chain's nets are routed on their moved guides alongside every other net's wires. a trial of the flow's method here, with the
 # free M2 to M4 of an area 3 um round the chain's pins obstructed and every shape that other nets keep there left 0.04 um clear,
 # gave the router 411 markers in its first iteration on r08's database, and was stopped
+# strips on M2 to M4 across the gap between close pins of one chain net (clock_alone.tcl), as in the clock nets' first route, so
+# that two pins of a chain net are not joined below M5. on r09's database the chain net routed again without them took 1.1 um of
+# M4 from one stage's output to the next stage's input, 0.83 um away. the first route keeps such pins apart by its obstruction
+# over the area, which the ECO does not have, so strips go between pins from 0.3 um apart. a strip may cross wires that other
+# nets keep: the router then counts markers against the strip, routes the signal nets among them again, and leaves the clock
+# nets' wires, whose markers go with the strips once the route ends
+source $::env(NCE_SCRIPTS)/clock_alone.tcl
+set strips [clock_pin_strips $chain_nets 0.3]
+set obstructions {}
+foreach layer {M2 M3 M4} {
+  foreach strip $strips {
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip]
+  }
+}
+puts "eco_clock_route: [llength $strips] strips between close pins of the chain nets on each of M2 to M4"
 set geometry [clock_wire_geometry]
 eco_detailed_route 7_eco_clock_route
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set changed [changed_clock_wires $geometry [clock_wire_geometry]]
 puts "eco_clock_route: [llength $changed] clock nets outside the chain have wires of new geometry after the detailed route: $changed"
 
