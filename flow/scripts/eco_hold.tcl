@@ -116,7 +116,8 @@ global_route -end_incremental -allow_congestion
 source $::env(NCE_SCRIPTS)/clock_guides.tcl
 source $::env(NCE_SCRIPTS)/clock_rows.tcl
 set geometry [clock_wire_geometry]
-eco_detailed_route 7_eco_hold
+# this is the ECO's last route, so markers left after its second round are counted again over the written wires
+eco_detailed_route 7_eco_hold 1
 set changed [changed_clock_wires $geometry [clock_wire_geometry]]
 puts "eco_hold: [llength $changed] clock nets have wires of new geometry after the detailed route: $changed"
 

@@ -7,9 +7,14 @@
 # and the route is run again. a route that ends with markers has the wires of every signal net in a marker destroyed, and is
 # run once more on the guides that those nets keep; a clock net keeps its wires, since routed again on its guides it can take
 # M2 to M4 (on r09's database the markers were 10 end-of-line keep-outs between a clock net's pin-access stack and a signal
-# net's, and clknet_0_clock_coder0, routed again with the signal nets, came back with 1 um of M2). markers left after that
-# stand in the report and fail sign-off's drc
-proc eco_detailed_route {stage} {
+# net's, and clknet_0_clock_coder0, routed again with the signal nets, came back with 1.04 um of M2)
+# with recount set, markers left after that second round are counted once more by a third round that destroys no wire and
+# runs the router's first iteration over the written wires. runs r12 and r13 ended the hold stage with an M2 short between
+# table16/net7202 and net11212 beside hold11229 that the written wires do not have (they stand 0.08 um apart on that
+# track), and the router run once more over r13's final database, with nothing destroyed, counted 0 markers on the whole
+# block (trial T15). the second round's report is kept beside the stage's report. markers that the third round counts
+# stand in the stage's report
+proc eco_detailed_route {stage {recount 0}} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/${stage}_drc.rpt
   set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
@@ -23,15 +28,17 @@ proc eco_detailed_route {stage} {
   puts "$stage: non-default rule taken off $cleared nets that keep their wires"
 
   # each round is kept short, since each iteration walks the whole block and a marker that the router cannot mend would
-  # hold it to the end. the limit is named in both rounds because the router keeps the limit of the call before when none
-  # is given; run r12 ran its second round so, at one iteration. the second round does not run the router's full sequence:
-  # its later iterations take up every net in a marker's region, clock nets too, and in run r13 (64 iterations) the chain
-  # route came back with 13 clock nets changed and 2 of them on M2 and M4, with 66 markers against 64 after round 1, while
-  # the hold stage kept its 1 marker. holding every clock wire as obstructions during that round (trial T14 on r13's
-  # database) kept the clock wires but let the signal nets run into them: the hold stage's first round, with the wires
-  # attached again, counted 71 markers, 41 of them shorts
+  # hold it to the end: the first two rounds end after the router's iterations 0 and 1 (-droute_end_iter 1), the third after
+  # iteration 0. the limit is named in every round because the router keeps the limit of the call before when none is
+  # given; run r12 ran its second round so. the second round does not run the router's full sequence: its later iterations
+  # take up every net in a marker's region, clock nets too, and in run r13 (64 iterations) the chain route came back with 13
+  # clock nets changed and 2 of them on M2 and M4, with 66 markers against 64 after round 1, while the hold stage kept its 1
+  # marker. holding every clock wire as obstructions during that round (trial T14 on r13's database) kept the clock wires but
+  # let the signal nets run into them: the hold stage's first round, with the wires attached again, counted 71 markers, 41
+  # of them shorts
+  set last [expr {$recount ? 3 : 2}]
   for {set round 1} {1} {incr round} {
-    set iterations [list -droute_end_iter 1]
+    set iterations [list -droute_end_iter [expr {$round == 3 ? 0 : 1}]]
     for {set attempt 1} {1} {incr attempt} {
       file delete -force $report
       if {![catch {detailed_route -output_drc $report -or_seed 7 -verbose 1 {*}$iterations} message]} {
@@ -83,8 +90,15 @@ proc eco_detailed_route {stage} {
       set markers [lindex $counts end]
     }
     puts "$stage: detailed route round $round ends with $markers markers on [dict size $nets] signal nets"
-    if {$markers == 0 || $round == 2} {
+    if {$markers == 0 || $round == $last} {
       return $markers
+    }
+    if {$round == 2} {
+      # the third round destroys nothing
+      if {[file exists $report]} {
+        file copy -force $report $::env(REPORTS_DIR)/${stage}_drc_round2.rpt
+      }
+      continue
     }
     if {[dict size $nets] == 0} {
       puts "$stage: $markers markers name no signal net to route again; they stand"
