@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds views signoff ci-flow early-signoff check-floorplan model-test bench xcheck scan-check scan-shift scan-self-test ci power-sources eco
+.PHONY: synth floorplan place cts route final gds views signoff ci-flow early-signoff check-floorplan model-test bench xcheck scan-check scan-shift scan-self-test ci power-sources eco marker-self-test
 
 synth:
 	$(ORFS) synth
@@ -152,6 +152,12 @@ signoff: eco
 	scripts/scan/run.sh $(FINAL)/6_final.odb || status=1; \
 	scripts/xcheck/run.sh || status=1; \
 	exit $$status
+
+# the ECO's marker recount must count a short made on purpose in the final database; by hand, since the router's pass takes
+# about 24 GB and ten minutes at eight threads
+marker-self-test:
+	NCE_DB=$(FINAL)/6_final.odb NCE_REPORT=build/marker_recount_self_test.rpt \
+		openroad -no_init -no_splash -exit scripts/marker_recount_self_test.tcl
 
 # ci: synthesis through global placement and the log checks, then the checks of the placed database side by side
 ci-flow:

@@ -269,6 +269,15 @@ Each routed stage of the ECO reads the geometry of every clock net's wire before
 
 ``flow/scripts/clock_wire_self_test.tcl`` runs the check on a bad input after the ECO's last route, as a step of ``make eco``. It takes a clock net whose wire, decoded and written again unmoved, reads as unchanged. It then writes that wire again moved by one M5 pitch (0.048 um) along x, and passes only if the check names that net and no other. On r08's final database it chose ``clock_table12``, and the check named that net alone.
 
+ECO marker recount
+------------------
+
+The hold stage is the ECO's last detailed route. Markers left after its second round are counted once more by a third round that destroys no wire and runs the router's iteration 0 over the written wires (``eco_detailed_route`` in ``flow/scripts/eco_route.tcl``), and that count is the ECO's marker count. In run r14 it counted the same 2 markers as the first two rounds. The second round's report is kept as ``7_eco_hold_drc_round2.rpt``. Runs r12 and r13 ended their hold stage with an M2 short between ``table16/net7202`` and ``net11212`` beside hold buffer ``hold11229``, at x 136.399 to 136.463 um, y 102.636 to 102.654 um. In r13's final database the two nets' wires on that track stand 0.08 um apart. Trial T15 ran the router's iteration 0 over r13's final database, with fillers removed and no wire destroyed, at eight threads: it counted 0 markers on the whole block.
+
+``scripts/marker_recount_self_test.tcl`` (``make marker-self-test``) gives that call a bad input. On the first M2 track where one signal net's run ends less than 0.3 um before another's begins, it extends the first run over the start of the second, runs the third round's router call, and passes only if the router counts a short that names both nets. Trial T15b made the same kind of bad input by hand on r13's final database: ``net11212`` was given an M2 run from x 136.413 um, over the via of ``table16/net7202`` to M3. The router's iteration 0 counted 1 marker, the short between those two nets at x 136.404 to 136.427 um, and did not mend it.
+
+``make marker-self-test`` was run once, on r14's final database at eight threads (the script of the commit after 73875dd, which r14 built). It extended the M2 run of ``coder1/_1857_`` from x 97.020 to 97.310 um at y 1.125 um, over the start of ``coder1/_1858_`` at x 97.272 um, and the router counted 1 marker, the short between those two nets, so the self-test passed. That pass, in a session of its own, did not count the two shorts that r14's hold stage had counted three times over the same wires (``runs/r14_signoff.rst``).
+
 Worst-path extraction
 ---------------------
 
@@ -281,5 +290,6 @@ The following are not verified yet:
 
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
+* why the router's second round of the hold stage reports a short that the wires it writes do not have. The ECO's marker count rests on the router's own checker in the third round; the independent check of the layout is sign-off's DRC with the kit's deck.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -41,7 +41,7 @@ Figures marked r12 come from run r12 on the sources of commit 97e7bd6 (`runs/r12
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model (encoder and decoder), its test, and the generator of `tests/cases/` |
 | `flow/` | ORFS configuration, constraints by mode, the floorplan, power-grid, padding, scan and clock hooks, the stage that routes the upper clock nets first and the route hooks that hold their wires, the hold ECO and the view scripts |
-| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points, and the listing of what surrounds each wire that the clock-layer rule counts |
+| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points, the listing of what surrounds each wire that the clock-layer rule counts, and the bad input of the ECO's marker recount |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface and integration notes, design review, verification |
 | `runs/` | run table and records |
@@ -59,8 +59,11 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, the clock-wire check run on a wire moved by one track, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
 | `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check, the clock, cell and pin measurements, the scan shift simulation and the four-state reset check; writes the worst setup and hold paths of each mode to `build/worst_paths.rst` (`scripts/worst_paths.py`) |
+| `make marker-self-test` | by hand on a final database: makes one M2 short between two signal nets and passes only if the ECO's marker recount (the hold stage's third route round) counts it (`scripts/marker_recount_self_test.tcl`; about 24 GB and ten minutes) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases |
 
 ## Open items
 
-`signoff/pending` is empty. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock. The ECO's hold stage in r12 ends with 2 router markers on 4 signal nets, which sign-off's DRC and LVS do not find. One is an M2 short beside hold buffer `hold11229` whose written wires stand 0.08 um apart, so its cause in the router is not known; the other lies beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4, so `make signoff` exited with status 2 on the clock-layer rule although sign-off passed. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers, 41 of them shorts, at the hold stage. The ECO's rounds therefore stay at one iteration each, as in release 1.1; the commit after 918fed2 restores that, and no clean run of it has been made. The ECO's marker count at zero remains open. The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
+`signoff/pending` is empty. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+
+The ECO's router marker count is 2, not zero. Both are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2, so what in the stage makes the router count them is still to be found. The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
