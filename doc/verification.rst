@@ -290,6 +290,6 @@ The following are not verified yet:
 
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
-* why the router's second round of the hold stage reports a short that the wires it writes do not have. The ECO's marker count rests on the router's own checker in the third round; the independent check of the layout is sign-off's DRC with the kit's deck.
+* why the router's rounds within the hold stage count two shorts that a router pass in a process of its own does not count over the same wires (trials T15, E2 and E3 in ``runs/r14_signoff.rst``). The ECO's marker count rests on the router's own checker in the third round; the independent check of the layout is sign-off's DRC with the kit's deck.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -19,7 +19,7 @@ The third round did not reach zero. The hold stage ended its first, second and t
    	srcs: net:regs/_0541_ net:regs/_0543_
    	bbox = (4.0630, 30.3480) - (4.1000, 30.3660) on Layer M2
 
-The third round took 9 minutes, and no clock net's wires changed. Within the stage the router counts the short beside ``hold11229`` again over wires that it did not touch. Run in a session of its own on r13's final database (T15), the same call counted nothing. The two sessions differ in what precedes the call: in the stage, the incremental global route of the hold repair and the stage's own placement of the three buffers. The incremental global route alone does not (E2 below); whether the placement, the timing session or the router's state from the stage's earlier rounds does is not known. ``7_eco_hold_drc_round2.rpt`` and ``7_eco_hold_drc.rpt`` hold the two markers above. Sign-off's DRC with the kit's deck passes on the GDS.
+The third round took 9 minutes, and no clock net's wires changed. Within the stage the router counts the short beside ``hold11229`` again over wires that it did not touch. Run in a session of its own on r13's final database (T15), the same call counted nothing. The two sessions differ in what precedes the call: in the stage, the incremental global route of the hold repair and the stage's own placement of the three buffers. The incremental global route alone does not (E2 below), and routing the four nets again in a process of its own ends clean (E3 below); whether the stage's placement of the buffers, its timing session or the router's state from the stage's first route call does is not known. ``7_eco_hold_drc_round2.rpt`` and ``7_eco_hold_drc.rpt`` hold the two markers above. Sign-off's DRC with the kit's deck passes on the GDS.
 
 Trials after the ECO (not landed as runs)
 -----------------------------------------
@@ -28,6 +28,7 @@ Trials after the ECO (not landed as runs)
 * T15b: the same call on a copy in which ``net11212`` was given an M2 run from x 136.413 um, over the via of ``table16/net7202`` to M3, counted 1 marker: the short between those two nets at x 136.404 to 136.427 um, y 102.636 to 102.654 um. It did not mend it.
 * ``make marker-self-test`` on r14's final database (after the run, eight threads, 01:11 to 01:22 UTC): the router, in a session of its own, counted 1 marker, the short made on purpose between ``coder1/_1857_`` and ``coder1/_1858_``, and not the two shorts that the hold stage had counted. This repeats T15 on r14's own database.
 * E2 on r14's final database (01:23 to 01:34 UTC, eight threads): the hold stage's routing layers, ``global_route -start_incremental`` and ``global_route -end_incremental -allow_congestion`` with no change between them, then the third round's call. The router counted 0 markers, so the incremental global route alone does not make it count the two shorts.
+* E3 on r14's final database (01:34 to 02:04 UTC, eight threads), in one process: the wires of the four nets in the two markers (``table16/net7202``, ``net11212``, ``regs/_0541_``, ``regs/_0543_``) destroyed and routed again as the second round does (iterations 0 and 1), then the third round's call. The first call began at 48 markers and ended with 0, and the third round's call counted 0. So the same router, fed the same nets to route again, ends clean when it starts from the written database in a process of its own, but not inside the hold stage.
 * The router's stand-alone checker (``drt::check_drc``) over r13's base database counted 856 markers where the base route had reported 0 (577 end-of-line keep-outs, 141 metal spacing, 63 corner spacing, 55 end-of-line spacing, 20 minimum width). It therefore does not measure what the router's own count does, and it was not used.
 
 Tool lines
@@ -121,5 +122,5 @@ Before and after, against r08 and r12
 Open after r14
 --------------
 
-* The ECO's marker count is 2, not zero. Both markers are M2 shorts that sign-off's DRC does not find, and a router pass in a session of its own counts neither of them over r14's final database. The next step is to find what in the hold stage makes the router count them, before choosing a method.
+* The ECO's marker count is 2, not zero. Both markers are M2 shorts that sign-off's DRC does not find, and a router pass in a session of its own counts neither of them over r14's final database. The method that E3 points to is to write the database after the hold repair and its placement, and to run the hold stage's detailed route in a process of its own that reads it; that was not tried in the flow, and needs a run of the ECO to judge.
 * The third round costs 9 minutes of each run and changed nothing here.

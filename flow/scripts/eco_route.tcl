@@ -12,8 +12,8 @@
 # runs the router's first iteration over the written wires. runs r12 and r13 ended the hold stage with an M2 short between
 # table16/net7202 and net11212 beside hold11229 that the written wires do not have (they stand 0.08 um apart on that
 # track), and the router run once more over r13's final database, with nothing destroyed, counted 0 markers on the whole
-# block (trial T15). the second round's report is kept beside the stage's report. markers that the third round counts
-# stand in the stage's report
+# block (trial T15). in run r14 the third round, within the hold stage, counted the same 2 markers as the second. the second
+# round's report is kept beside the stage's report. markers that the third round counts stand in the stage's report
 proc eco_detailed_route {stage {recount 0}} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/${stage}_drc.rpt

@@ -66,4 +66,4 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 `signoff/pending` is empty. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
 
-The ECO's router marker count is 2, not zero. Both are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2, so what in the stage makes the router count them is still to be found. The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
+The ECO's router marker count is 2, not zero. Both are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2. Routing the four nets in the markers again in a process of its own that reads r14's final database ended with 0 (trial E3), so the next method is to run the hold stage's detailed route in a process of its own; it has not been tried in the flow. The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
