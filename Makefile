@@ -133,7 +133,8 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 
 # the sign-off command, then the project's own checks; every one runs, and any failure fails the target. the worst setup and
 # hold paths of each mode are taken from the sign-off command's timing reports for the run record, and their extraction must
-# fail on a report cut off inside a path
+# fail on a report cut off inside a path. faults planted in copies of the final database must each be counted by the rule
+# check or the measurement that covers them
 RUN ?= this run
 WORST_BAD = build/worst_paths_bad_input
 signoff: eco
@@ -146,6 +147,8 @@ signoff: eco
 		! python3 scripts/worst_paths.py $(WORST_BAD) $(WORST_BAD).rst bad 2>&1 || \
 		{ echo "signoff: the worst-path extraction did not fail on a report cut off inside a path" >&2; status=1; }; \
 	NCE_DB=$(FINAL)/6_final.odb NCE_REPORT=build/rule_check.rpt openroad -no_init -no_splash -exit scripts/rule_check.tcl || status=1; \
+	tests/rules/run.sh $(FINAL)/6_final.odb > build/rule_faults.log 2>&1; faults=$$?; cat build/rule_faults.log; \
+		test $$faults -eq 0 || { echo "signoff: the rule check and the measurements did not count every planted fault" >&2; status=1; }; \
 	NCE_DB=$(FINAL)/6_final.odb NCE_SPEF=$(FINAL)/6_final.spef openroad -no_init -no_splash -exit scripts/measure_clock.tcl || status=1; \
 	NCE_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/measure_cells.tcl || status=1; \
 	NCE_DB=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/measure_pins.tcl || status=1; \

@@ -65,6 +65,7 @@
       "+test=block_size",
       "+test=learn_rate",
       "+test=drain +seed=2",
+      "+test=size_drain",
       "+test=regs",
       "+test=resets"
     ]

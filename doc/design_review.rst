@@ -1,7 +1,7 @@
 Design Review
 =============
 
-The architecture was reviewed before design work by reviewers who had no part in it, working concrete cases by reading and arithmetic. Rows R1 to R15 are the first review and rows S1 to S3 a second review, in which nothing was run either. Every fix is part of Fibrolite-NCE Specification and Fibrolite-NCE Interface. The runs named below are those of the testbench. A status of passes means that the run passed in ``signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants`` on commit 894cd6f, and a check that has not been run is marked as not run yet.
+The architecture was reviewed before design work by reviewers who had no part in it, working concrete cases by reading and arithmetic. Rows R1 to R15 are the first review and rows S1 to S3 a second review, in which nothing was run either. Row D1 is a fault that the first two rounds missed and that was found in the RTL after release 1.1. Its fix changes the start of a block during a drain, and a third round reviewed that rule by reading and arithmetic. It found no failing case of the rule and three wording faults in the new text of Fibrolite-NCE Specification and Fibrolite-NCE Interface, which were corrected. Every fix is part of Fibrolite-NCE Specification and Fibrolite-NCE Interface. The runs named below are those of the testbench. A status of passes means that the run passed in ``signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants`` on commit 894cd6f, and a check that has not been run is marked as not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,9 @@ The architecture was reviewed before design work by reviewers who had no part in
      - An abort word on either TID makes the host discard every incomplete or unpaired earlier block on both TIDs.
      - decoder test of the reference model, resets
      - passes
+   * - D1
+     - A block ended by BLOCK_SIZE inside a beat is followed by one to four bases of the next block, and the input stops. The next block's first base clears the drain, so the ended block's last decisions move on only with new bases and never reach the port.
+     - serious
+     - During a drain a block starts only when the input unit holds the bases that carry the drain out, or the new block's end, and otherwise waits for the drain to end. The design is rebuilt from synthesis (run r15).
+     - size_drain with its size_starve sweep, homopolymer (directed starvation), block_size (pacing)
+     - not run yet

@@ -211,7 +211,7 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Bits not listed
      - STAT_BLOCKS
      - RO
      - 0
-     - blocks ended
+     - blocks ended, counted when the last base of a block issues
    * - 0x18
      - STAT_SIZE_ENDS
      - RO
@@ -221,26 +221,26 @@ The registers are 32 bits wide at byte addresses on ``cfg_clk``. Bits not listed
      - STAT_BYTES0
      - RO
      - 0
-     - bytes emitted by coder 0, data and flush
+     - bytes emitted by coder 0, data and flush, counted when the output unit takes them from the coder, before their words reach the port
    * - 0x20
      - STAT_BYTES1
      - RO
      - 0
-     - bytes emitted by coder 1, data and flush
+     - bytes emitted by coder 1, counted as for STAT_BYTES0
    * - 0x24
      - STAT_STARVED
      - RO
      - 0
-     - steps not taken because no base was ready and no drain step was due
+     - steps not taken because no base was ready and no drain step was due, also while no block is open
    * - 0x28
      - STAT_HELD
      - RO
      - 0
-     - steps not taken because an output buffer lacked room
+     - steps not taken because an output buffer lacked room while a base or a drain step was ready (a step that lacks both is counted in STAT_STARVED only)
 
 Every other address from 0x00 to 0xFC is unmapped. Address bits [1:0] are ignored, so an address that is not a multiple of 4 selects its word. An access normally returns OKAY. The error responses are listed under Requests that meet.
 
-The slave takes one write and one read at a time. A write needs both its address and its data, which may arrive in either order or together, and the next write is not accepted until the response of the one before has been taken. The same holds for reads. The response latency is not part of the interface, and a master must wait for BVALID and RVALID.
+The slave takes one write and one read at a time. A write needs both its address and its data, which may arrive in either order or together, and it updates its register on the cfg_clk edge that accepts the later of the two. The next write is not accepted until the response of the one before has been taken. The same holds for reads. The response latency is not part of the interface, and a master must wait for BVALID and RVALID.
 
 LEARN_RATE and BLOCK_SIZE are copied into core shadow registers when the first base of a block issues. A block is coded entirely with the values copied at its start, and its trailer gives the learning rate that it used.
 
@@ -255,7 +255,7 @@ Wherever two requests can meet on one address or resource, the outcome is given 
    * - Case
      - Outcome
    * - Words of TID 0 and TID 1 ready in the same cycle
-     - The order between the TIDs is free. Each TID keeps its own order, and the host pairs blocks by sequence number.
+     - The order between the TIDs is free, except after a core reset, when TID 0's abort word and then TID 1's leave before any other word of either TID. Each TID keeps its own order, and the host pairs blocks by sequence number.
    * - A write and a read of one register accepted in the same cycle
      - The read returns the value before the write.
    * - A write and a read of different registers
@@ -283,12 +283,12 @@ Wherever two requests can meet on one address or resource, the outcome is given 
    * - Input starvation (``s_axis_tvalid`` low)
      - The core holds whole steps and the coded stream is the same as without starvation. A block whose last base has issued, by TLAST or BLOCK_SIZE, drains to the port without further input. Words of a block that has not ended may wait until more bases arrive. STAT_STARVED counts the held steps.
    * - A new block starting while the one before drains
-     - The new block's first base issues in the next step. The draining block finishes unchanged.
+     - The new block's first base issues in the first step in which the input holds at least five bases from it on, a beat of it that ends with TLAST, or a further beat in the skid, and at the latest in the step after the drain, which is the sixth step after the last base of the block before. With the input always valid it issues in the next step. The draining block finishes unchanged.
 
 Resets
 ------
 
-Each reset acts from the first clk or cfg_clk edge at which its synchronized reset is asserted, two or three edges after the pin falls, until its synchronized reset is released, two or three edges after the pin rises. A transfer accepted before the synchronized reset is asserted belongs to the traffic that the reset then drops. The minimum lengths are given in Fibrolite-NCE Specification, section Resets.
+Each reset acts from the third edge of its clock after the pin falls (the fourth when the first synchronizer flop misses the edge) through the second edge after the pin rises (the third when missed). The ready signals of its ports are low from the cycle after the second edge after the fall. A transfer accepted before the synchronized reset is asserted belongs to the traffic that the reset then drops. The minimum lengths are given in Fibrolite-NCE Specification, section Resets.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Each reset acts from the first clk or cfg_clk edge at which its synchronized res
    * - Reset
      - Outcome at the ports
    * - ``rst_n`` alone
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while the synchronized core reset is asserted, also on a word that was valid and not yet accepted. Beats accepted and not yet issued, and words not yet sent, are dropped. After release each TID sends exactly one abort word before any other word, the next block has sequence number 0 and trailer bit 56 set, and the statistics read 0. The AXI4-Lite slave keeps working, except that statistics reads return SLVERR during the reset.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low while the synchronized core reset is asserted, also on a word that was valid and not yet accepted. Beats accepted and not yet issued, and words not yet sent, are dropped. After release each TID sends exactly one abort word before any other word, the next block has sequence number 0 and trailer bit 56 set, and the statistics count from 0 at release. The AXI4-Lite slave keeps working, except that statistics reads return SLVERR during the reset.
    * - ``cfg_rst_n`` alone
      - The registers return to their reset values. AWREADY, WREADY, ARREADY, BVALID and RVALID are low while the synchronized configuration reset is asserted. The streams keep running, and blocks already started keep their shadow values.
    * - Both together

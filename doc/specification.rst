@@ -56,7 +56,7 @@ A beat of ``s_axis_tdata`` carries 16 bases, base i in bits [2i+1:2i] and base 0
 
 A block ends with the last valid base of a TLAST beat or with its BLOCK_SIZE-th base, whichever comes first. BLOCK_SIZE is 24 bits wide and the value 0 means 2^24. When BLOCK_SIZE ends a block, the next base starts a new block, also within the same beat, and a later TLAST closes that block as usual. A block is ended by BLOCK_SIZE when it reaches BLOCK_SIZE bases and its last base is not the last valid base of a TLAST beat. A block is never empty.
 
-Every block starts from the initial model, which is an empty history, initial table entries, initial weights and reset coders. Blocks follow each other without a gap.
+Every block starts from the initial model, which is an empty history, initial table entries, initial weights and reset coders. While the input skid holds the next beat, as it does with the input always valid, blocks follow each other without a gap.
 
 Decisions
 ~~~~~~~~~
@@ -280,7 +280,7 @@ The bytes of each coder, data and flush, are packed into 64-bit words on their o
    * - [63]
      - 0, marking a trailer
 
-An abort word has TKEEP 0xFF, TLAST 1, bit 63 set, the format version in [55:52], ``MODELS`` in [51:49] and every other bit 0. After every core reset each TID sends exactly one abort word before any other word of that TID. Words of one TID leave in stream order, and the order between the two TIDs is free.
+An abort word has TKEEP 0xFF, TLAST 1, bit 63 set, the format version in [55:52], ``MODELS`` in [51:49] and every other bit 0. After every core reset TID 0 sends exactly one abort word and then TID 1 does the same, and both abort words leave before any other word of either TID. Words of one TID leave in stream order, and apart from the abort words the order between the two TIDs is free.
 
 The host pairs the blocks of the two TIDs by sequence number. An abort word on either TID, taken in port order, makes the host discard every incomplete or unpaired earlier block on both TIDs. Without this rule a block cut short on one TID by a core reset could be paired with a new block of the same sequence number on the other TID.
 
@@ -340,10 +340,10 @@ The core pipeline, from issue to the coders, moves in base steps of two clk cycl
 
 A step is taken when both conditions hold:
 
-1. A base is ready, or no base is ready while the most recently issued base ended its block and the end of that block is still inside the pipeline (a drain step).
+1. A base is ready, or no base is ready while the most recently issued base ended its block and the end of that block is still inside the pipeline (a drain step). A drain takes five steps, after which the last decisions of the block have reached the output unit. During a drain the first base of the next block is ready only when the input unit holds at least five bases from it on, holds it in a beat that ends with TLAST, or holds a further beat in its skid. Otherwise that base waits until one of these holds or the drain has ended.
 2. Each coder's output buffer can take, beyond everything already in flight, the most that two steps can add, which is twice the sum of 4 data bytes, 4 flush bytes, one partial word and one trailer word.
 
-Otherwise the whole pipeline holds for the step. The second condition covers the step whose bytes are still on their way as well as the next one, because the enable for a step is made before the bytes of the step before it reach the buffer. A drain step is never taken inside a block, because an empty slot between two decisions of one block would break the seven-decision rule. A drain lets the last block of a stream reach the port without waiting for more input, and the drain steps continue until the last coder output of the block has left the pipeline.
+Otherwise the whole pipeline holds for the step. The second condition covers the step whose bytes are still on their way as well as the next one, because the enable for a step is made before the bytes of the step before it reach the buffer. A drain step is never taken inside a block, because an empty slot between two decisions of one block would break the seven-decision rule. Once the next block's first base has issued, the ended block's last decisions therefore move on only with that block's bases. The start rule of the first condition makes sure that the bases which carry them to the output unit are already in the input unit, or that the new block ends among the bases held and then drains in turn. Every ended block thus reaches the port without further input. With the input always valid the skid always holds a further beat, so the first base of a block issues in the step after the last base of the block before, and the rate is kept across block boundaries.
 
 The advance enable (``adv_en``) is computed a cycle ahead, registered in ``nce_control`` and held high for both cycles of a taken step. It drives the clock gates of the pipeline, one ``nce_clock_gate`` per unit and stage group, so the enable never has to reach thousands of flip-flops in one cycle. Every edge that a pipeline unit sees is an advance edge, and every latency inside the pipeline is fixed in advance cycles. The decision order therefore never depends on input starvation or output back-pressure. Each gate is also open while the synchronized core reset is asserted, because the resets are synchronous and a closed gate would keep its flip-flops from ever seeing the reset. The input skid, the output buffers and the register block run on free clocks.
 
@@ -411,7 +411,7 @@ The mixer takes one decision per advance cycle and is a seven-stage loop. A deci
 Blocks in flight
 ~~~~~~~~~~~~~~~~
 
-Blocks follow without a gap, so with short blocks several blocks are in the pipeline at once, up to one per step between c0 and c11. No stage compares block numbers. Instead each base carries its block markers and its block's learning rate:
+Blocks can follow without a gap, so with short blocks several blocks are in the pipeline at once, up to one per step between c0 and c11. No stage compares block numbers. Instead each base carries its block markers and its block's learning rate:
 
 * At a block's first base, every row flag of a table reads as clear for that base and later ones until written in the new block. A write of the old block still pending sets no flag and is never forwarded to the new block.
 * The mixer loads the initial weights for the first decision of every block and cancels every update in flight at that load.
@@ -769,7 +769,12 @@ SLVT cells must be at most 28% of the cells, and LVT is unrestricted.
 RTL freeze
 ----------
 
-The RTL was frozen at ``MODELS`` = 5 with the sources of commit 00395b4. The outline above was derived from its synthesized netlist and is fixed in the floorplan script, and line and branch coverage run in continuous integration. One fix was made after the freeze, in commit d76ef24: the sweeps of the resets run found BVALID and RVALID high in the first cycle of a configuration reset, against Fibrolite-NCE Interface, section Resets, so the two valids now leave their registers through the reset gate that the readies have. The change adds two gates, leaves the outline as it is, and was made in the RTL rather than as an ECO, because the design was then rebuilt from synthesis in run r06. A later change to the design is made as an ECO on the signed-off database, with the RTL and scripts kept as they are.
+The RTL was frozen at ``MODELS`` = 5 with the sources of commit 00395b4. The outline above was derived from its synthesized netlist and is fixed in the floorplan script, and line and branch coverage run in continuous integration. Two fixes were made after the freeze, each in the RTL rather than as an ECO, because the design was then rebuilt from synthesis with the outline unchanged:
+
+* Commit d76ef24, rebuilt in run r06. The sweeps of the resets run found BVALID and RVALID high in the first cycle of a configuration reset, against Fibrolite-NCE Interface, section Resets, so the two valids now leave their registers through the reset gate that the readies have. The change adds two gates.
+* The start rule of section Base steps and the advance enable, rebuilt in run r15. A block ended by BLOCK_SIZE inside a beat and followed by one to four bases of the next block, with no further input, did not drain, against Fibrolite-NCE Interface, section Requests that meet. The input unit now tells the control whether the bases it holds carry a drain out, and the control lets the next block start only then. The change adds a few gates.
+
+A later change to the design is made as an ECO on the signed-off database, with the RTL and scripts kept as they are, unless the design is rebuilt from synthesis.
 
 Release 1.0 is the design of commit 553ba82 as run r08 built and judged it, with the sources frozen above and the flow and ECO of that commit. ``signoff run signoff/nce.toml`` gave SIGNOFF PASS on run r08, and the release bars passed. One requirement is not met in it: 21 wires of clock nets above the leaf level lie on M2 to M4 (section Clock structure), a miss that is listed with the release.
 

@@ -51,10 +51,18 @@ Cases
      - 1,375
      - 105
      - BLOCK_SIZE 15 in packets of 10 to 135 bases, each ending in a block ended by TLAST, then a BLOCK_SIZE write of 32 and the 15 block seams twice, once after a block ended by TLAST and once after a block ended by BLOCK_SIZE on a beat boundary
+   * - size_drain_31 to size_drain_28
+     - 40 each
+     - 2 each
+     - BLOCK_SIZE 31, 30, 29 or 28 and one packet of two full beats and a TLAST beat of 8 bases, so BLOCK_SIZE ends block 0 in the second beat with one to four bases of block 1 behind it
+   * - size_starve
+     - 498
+     - 34
+     - BLOCK_SIZE 15 and LEARN_RATE 255 in two packets of 16 blocks ended by BLOCK_SIZE and a block ended by TLAST, each block opening with a run of A
 
 A block seam is a pair of blocks in which the last base of the first block and base m of the second have the same context up to order k and different contexts above it. The seams cover m = 1, 2 and 3 with k = 4, 8, 12, 16 and 20. No earlier base of the second block uses the row of base m, so that base must find the row empty although the first block has just written it (Fibrolite-NCE Specification, section Blocks in flight). Base m is an A, so a wrong first-decision probability reaches the flush bytes. In the starve case the first block of each seam is also padded at its start to 32 bases, which changes only contexts above order k, and the second block follows in the same packet, so BLOCK_SIZE ends the first block on a beat boundary.
 
-With BLOCK_SIZE 15, block i of a packet starts 16 - i bases before the end of a beat, so the next beat boundary falls on its base i. A packet of 15 j + n bases (n from j + 1 to 15) therefore has blocks ended by BLOCK_SIZE whose bases 1 to j - 1 lie on beat boundaries and ends with a block ended by TLAST whose base j lies on one. The packets cover j = 1 to 8.
+With BLOCK_SIZE 15, block i of a packet starts 16 - i bases before the end of a beat, so the next beat boundary falls on its base i. A packet of 15 j + n bases (n from j + 1 to 15) therefore has blocks ended by BLOCK_SIZE whose bases 1 to j - 1 lie on beat boundaries and ends with a block ended by TLAST whose base j lies on one. The packets cover j = 1 to 8. The size_starve case uses the same layout with 16 blocks of 15 bases in a packet, so beat boundaries fall on bases 1 to 14 of blocks 1 to 14 and on base 0 of block 16, and every one of these blocks follows a BLOCK_SIZE end.
 
 Testbench
 ---------
@@ -69,7 +77,7 @@ Throughout every run the testbench also checks the following:
 * while back-pressure holds the core, a word is offered on ``m_axis``
 * at the end, the statistics registers agree with the case, and the starved and held steps account for the cycles since reset
 
-A watchdog ends a run that stops making progress. A run passes when its last line is ``BENCH PASS``. The eleven runs are named as ``signoff`` names them.
+A watchdog ends a run that stops making progress. A run passes when its last line is ``BENCH PASS``. The twelve runs are named as ``signoff`` names them.
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +106,16 @@ A watchdog ends a run that stops making progress. A run passes when its last lin
      - blocks of one to five bases and the block seams back to back, input always valid
    * - test=block_size
      - block_size
-     - block ends by BLOCK_SIZE inside a beat and on TLAST, the size-end flag and STAT_SIZE_ENDS
+     - block ends by BLOCK_SIZE inside a beat and on TLAST, the size-end flag and STAT_SIZE_ENDS, and two cycles between bases across every block boundary
    * - test=learn_rate
      - learn_rate
      - a LEARN_RATE write before the beat that carries the last two bases of a block, with the next block back to back, checked against the trailers
    * - test=drain,seed=2
      - random
      - the input stops after each TLAST, and either waits until both trailers have left or resumes 1 to 30 cycles later, during the drain steps
+   * - test=size_drain
+     - size_drain_31 to size_drain_28, size_starve
+     - the input stops after two full beats in which BLOCK_SIZE ends a block and one to four bases of the next block follow, at both cfg_clk phases, and the ended block must drain, then, after both resets, the starvation sweep on size_starve
    * - test=regs
      - short_blocks
      - reset values, unmapped and unaligned addresses, writes to read-only registers, byte strobes, one request at a time, held responses, a write and a read on one register at offsets of -2 to 2 cycles, LEARN_RATE writes at swept offsets before a block start
@@ -115,9 +126,20 @@ A watchdog ends a run that stops making progress. A run passes when its last lin
 Starvation sweep
 ~~~~~~~~~~~~~~~~
 
-The homopolymer run resets the engine again and sends the starve case, with the output always ready. Every beat of that case after the first is held back until the core has issued the last base of the beat before, and is then offered one, two, three or six steps late in turn. The beat before went into an empty input skid, so its last base issues two cycles per base after it was taken, and the testbench offers the next beat that many cycles later plus two cycles per step. The input therefore starves at every beat boundary, which the case places on each of the first eight bases of blocks ended by TLAST and of blocks ended by BLOCK_SIZE, and on the first base of the second block of each seam. Between blocks the drain steps run on while the input starves.
+The homopolymer run resets the engine again and sends the starve case, with the output always ready. Every beat of that case after the first is held back until the core has issued the last base of the beat before, and is then offered one, two, three or six steps late in turn. The beat before went into an empty input skid, so its last base issues two cycles per base after it was taken, and the testbench offers the next beat that many cycles later plus two cycles per step. A block that starts among the last four bases of a beat without TLAST, right after a block ended by BLOCK_SIZE, finds neither five bases nor a further beat in the input unit, so its first base waits until the five drain steps of the block before have been taken (Fibrolite-NCE Specification, section Base steps and the advance enable). The testbench adds ten cycles for each such block in the beat before. The input therefore starves at every beat boundary, which the case places on each of the first eight bases of blocks ended by TLAST, of blocks ended by BLOCK_SIZE and of blocks that follow a BLOCK_SIZE end. Between blocks the drain steps run on while the input starves.
 
-The coded words are compared with the model as in every run, since the stream must not depend on starvation. Around every boundary inside a block the testbench also reads STAT_STARVED after the beats on both sides, and fails when the core took no starved step there. It fails as well if the case no longer reaches bases 0 to 7 of both kinds of block and a seam after a block ended by BLOCK_SIZE. In the latest run all 54 boundaries inside blocks starved the core by exactly the number of steps intended.
+The coded words are compared with the model as in every run, since the stream must not depend on starvation. Around every boundary inside a block the testbench also reads STAT_STARVED after the beats on both sides, and fails unless the core took exactly as many starved steps there as the beat was offered late. Drain steps are not starved steps, so a new block that waited out a drain shows in this count only through the later offer of the next beat. The run fails as well if the case no longer reaches bases 0 to 7 of the three kinds of block. In the latest run all 54 boundaries inside blocks starved the core by exactly the intended number of steps, and 26 blocks started after a full drain. On the RTL of commit 09b814d, in which the first base of a new block issued in the next step during a drain, the sweep fails at its first such block with "beat 2, base 1 of block 2, offered 2 steps late, starved 7 steps".
+
+The size_drain run ends with the same sweep on the size_starve case, after both resets. There LEARN_RATE is 255 and every block opens with a run of A, so the first decisions of the run all use one weight set, and an empty step inside a block moves a weight update by two decisions and changes the words. The sweep starves 28 boundaries inside blocks and reaches bases 0 to 14 of blocks that follow a BLOCK_SIZE end, and 8 blocks start after a full drain. It was also run on two copies of the RTL of commit 09b814d. On the unchanged copy it fails with "beat 1, base 1 of block 1, offered 1 steps late, starved 6 steps". The second copy keeps ``drain_count`` when a base that does not end its block issues and counts it down on every taken step, a repair by empty steps. It stops on the RTL assertion that no drain step is taken inside a block, and when built without assertions (Verilator ``--no-assert``) it fails on the words with "TID 0 word 5: expected 0_1f_0000000189924de6, seen 0_1f_000000020dfa74e5".
+
+Drain after a BLOCK_SIZE end inside a beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The size_drain run sends each size_drain case from a core reset. Its two full beats go back to back and ``s_axis_tvalid`` then stays low. BLOCK_SIZE ends block 0 in the second beat, and the one to four bases of block 1 behind it are too few for block 1 to start during the drain, so block 0 must drain with empty steps. Both trailers of block 0 must arrive within 114 cycles of the handshake of the second beat. That limit allows two cycles for each of the 32 bases of the two beats, two cycles for each of the five drain steps, and 40 cycles for the last decisions to pass from c0 to c11 and through the output unit. The testbench then reads STAT_BASES (32), STAT_BLOCKS and STAT_SIZE_ENDS (1 each), which shows that block 1 started after the drain, checks that no trailer of block 1 has arrived, sends the TLAST beat and compares the rest of the stream. Every word is compared with the model. Each case runs twice, with the core reset released at one cfg_clk phase and the beats sent at either phase.
+
+In the latest run the trailers of block 0 arrived 71 to 78 cycles after the handshake. On the RTL of commit 09b814d no word of block 0 left, and the run failed with "BLOCK_SIZE 31, 1 base of block 1 in the input, beats at cfg_clk phase 0: trailers of block 0 did not arrive within 114 cycles (TID 0 has 0, TID 1 has 0)". Started at BLOCK_SIZE 30, 29 and 28 in turn, the run failed in the same way, except that at 28 the trailer on TID 0 left and the one on TID 1 did not.
+
+The size_drain run, the size_starve sweep on its own (``+test=size_starve``), the homopolymer run and the block_size run were also run by hand at ``MODELS`` = 6 and 7, with the cases generated by ``model/gen_cases.py --models`` and the testbench and ``nce`` built for that value. All of them passed, and the size_drain run gave the same drain times and starved boundaries as at ``MODELS`` = 5.
 
 Resets meeting a transfer between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,6 +170,8 @@ Throughput
 ----------
 
 The workload run gives the throughput figure of Fibrolite-NCE Specification, section Throughput. The testbench sees the core only through its ports, so it derives the issue of bases from the input handshake. With the input always valid, the skid takes a beat only as an older beat is drained, and the gap between two accepted beats is two cycles for each base of the beat a fixed number of beats earlier. The testbench finds that number, fails on any gap that differs from it, and so asserts two cycles between consecutive bases across every block boundary. It then divides the cycles of the paced window by the bases issued in it and prints ``FIGURE cycles_per_kbase``. The latest figure is 1,999.
+
+The block_size run makes the same check of the handshake gaps. In its case BLOCK_SIZE starts two blocks on bases 15 and 14 of a beat while the next beat waits in the skid, where the first base must issue in the step after the end and not wait for the drain. A copy of the RTL in which ``base_ahead`` ignores the skid fails this check with "beats 22 and 23 accepted 42 cycles apart, expected 32".
 
 Coverage and mutants
 --------------------
@@ -282,6 +306,11 @@ Worst-path extraction
 ---------------------
 
 ``scripts/worst_paths.py`` reads the sign-off command's setup and hold reports of every mode and corner, writes a table of the worst slack of each with the full text of the worst setup and hold path of each mode, and fails on a missing report, a report without a path, an unreadable slack line or a path cut off before its slack. ``make signoff`` runs it on the run's reports and then on a bad input, the SS setup report of the functional mode cut to its first 20 lines, and fails unless the second call fails. In run r13 the first call read 12 reports, and the second failed with "the last path has no slack line" (``runs/r13_signoff.rst``).
+
+Planted faults of the rule check
+--------------------------------
+
+``tests/rules/run.sh`` gives the rule check and the measurements a bad input. It copies the final database, plants one fault in each copy (``tests/rules/plant.tcl``), runs the script that must count it, and passes only if that script fails and names the fault. The faults are a two-input gate moved against a flip-flop (padding), a 2 um M7 wire on a reserved track (reserved_m7), a 3 um M3 wire on the net of ``clk`` (clock_layers), a database without the M7 track grid (reserved_m7 unchecked), a west pin moved to the east edge (``scripts/measure_pins.tcl``), every other logic cell swapped to SLVT (``scripts/measure_cells.tcl``) and four delay cells in front of one flip-flop's clock pin (``scripts/measure_clock.tcl``). A database that cannot be read must leave all three rules unchecked. ``make signoff`` runs it on the final database after the rule check and fails when it fails.
 
 Not verified yet
 ----------------

@@ -3,6 +3,7 @@ import argparse
 import random
 import sys
 from dataclasses import dataclass, field
+from functools import partial
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -151,7 +152,30 @@ def starve_case():
                 switch_address=BLOCK_SIZE, seed=7)
 
 
-CASES = (workload_case, homopolymer_case, short_blocks_case, block_size_case, learn_rate_case, random_case, starve_case)
+# Two full beats, in which BLOCK_SIZE ends block 0 and leaves one to four
+# bases of block 1, and a TLAST beat with the rest of block 1.
+def size_drain_case(size):
+    rng = random.Random(39 - size)
+    return Case(f"size_drain_{size}", [random_bases(rng, 40)], block_size=size, seed=39 - size)
+
+
+# BLOCK_SIZE 15 puts a beat boundary on base i of block i of a packet, and
+# block 16 starts on a beat boundary, so every block but the first follows
+# a BLOCK_SIZE end. Each block opens with a run of A, which with LEARN_RATE
+# 255 makes the words depend on when each weight update lands.
+def size_starve_case():
+    rng = random.Random(12)
+    packets = []
+    for _ in range(2):
+        bases = []
+        for _ in range(16):
+            bases += [0] * 11 + random_bases(rng, 4)
+        packets.append(bases + [0] * 6 + random_bases(rng, 3))
+    return Case("size_starve", packets, learn_rate=255, block_size=15, seed=12)
+
+
+CASES = (workload_case, homopolymer_case, short_blocks_case, block_size_case, learn_rate_case, random_case, starve_case,
+         *(partial(size_drain_case, size) for size in (31, 30, 29, 28)), size_starve_case)
 
 
 def build(case, models):

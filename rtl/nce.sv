@@ -39,6 +39,7 @@ module nce #(
 );
 
   localparam int STAGES = 5;
+  localparam int DRAIN_STEPS = 5;
   localparam int T4 = MODELS - 5;
   localparam int T8 = MODELS - 4;
   localparam int T12 = MODELS - 3;
@@ -204,7 +205,9 @@ module nce #(
   );
 
   // input and step control
-  nce_input input_unit (
+  nce_input #(
+    .AHEAD (DRAIN_STEPS)
+  ) input_unit (
     .clk           (clk),
     .rst           (rst),
     .s_axis_tvalid (s_axis_tvalid),
@@ -215,17 +218,20 @@ module nce #(
     .base_valid    (base_valid),
     .base          (base),
     .base_tlast    (base_tlast),
+    .base_ahead    (base_ahead),
     .base_pop      (base_pop)
   );
 
   nce_control #(
-    .MODELS (MODELS)
+    .MODELS      (MODELS),
+    .DRAIN_STEPS (DRAIN_STEPS)
   ) control (
     .clk           (clk),
     .rst           (rst),
     .base_valid    (base_valid),
     .base          (base),
     .base_tlast    (base_tlast),
+    .base_ahead    (base_ahead),
     .base_pop      (base_pop),
     .room          (room),
     .learn_rate    (learn_rate),

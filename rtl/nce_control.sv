@@ -1,11 +1,13 @@
 module nce_control #(
-  parameter int MODELS = 6
+  parameter int MODELS = 6,
+  parameter int DRAIN_STEPS = 5
 ) (
   input  logic        clk,
   input  logic        rst,
   input  logic        base_valid,
   input  logic [1:0]  base,
   input  logic        base_tlast,
+  input  logic        base_ahead,
   output logic        base_pop,
   input  logic        room,
   input  logic [7:0]  learn_rate,
@@ -28,10 +30,11 @@ module nce_control #(
 );
 
   localparam logic [3:0] VERSION = 4'd1;
-  localparam logic [2:0] DRAIN_STEPS = 3'd5;
 
   logic        decide;
   logic        drain_due;
+  logic        start_wait;
+  logic        base_ready;
   logic        work;
   logic        take;
   logic        issue;
@@ -56,9 +59,16 @@ module nce_control #(
   // fixed two-cycle rhythm and every step not taken is one decision
   assign decide = ~phase_a;
   assign drain_due = drain_count != 3'd0;
-  assign work = base_valid | drain_due;
+  assign work = base_ready | drain_due;
   assign take = decide & work & room;
-  assign issue = take & base_valid;
+  assign issue = take & base_ready;
+
+  // a new block starts during a drain only when the input already holds the
+  // bases that carry the ended block out, or its own end. otherwise an empty
+  // step inside the new block would be needed, which the seven-decision rule
+  // forbids, so the drain runs to its end first
+  assign start_wait = first & drain_due & ~base_ahead;
+  assign base_ready = base_valid & ~start_wait;
   assign base_pop = issue;
 
   always_ff @(posedge clk) begin
@@ -80,7 +90,7 @@ module nce_control #(
     if (rst) begin
       drain_count <= 3'd0;
     end else if (issue) begin
-      drain_count <= last ? DRAIN_STEPS : 3'd0;
+      drain_count <= last ? 3'(DRAIN_STEPS) : 3'd0;
     end else if (take) begin
       drain_count <= drain_count - 3'd1;
     end
@@ -88,7 +98,7 @@ module nce_control #(
 
   // drain steps only between blocks
   always_ff @(posedge clk) begin
-    if (!rst && take && !base_valid) begin
+    if (!rst && take && !base_ready) begin
       assert (!block_open);
     end
   end

@@ -1,4 +1,6 @@
-module nce_input (
+module nce_input #(
+  parameter int AHEAD = 5
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        s_axis_tvalid,
@@ -9,6 +11,7 @@ module nce_input (
   output logic        base_valid,
   output logic [1:0]  base,
   output logic        base_tlast,
+  output logic        base_ahead,
   input  logic        base_pop
 );
 
@@ -89,5 +92,9 @@ module nce_input (
   assign base_valid = beat_valid;
   assign base = beat_data[1:0];
   assign base_tlast = beat_last & (beat_remaining == 4'd0);
+
+  // bases that issue without further input
+  // a beat waiting in the skid holds sixteen bases or ends with TLAST
+  assign base_ahead = beat_last | (beat_remaining >= 4'(AHEAD - 1)) | (entry_count != 2'd0);
 
 endmodule

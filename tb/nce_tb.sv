@@ -9,6 +9,7 @@ module nce_tb;
   localparam int SYNC_STAGES = 2;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CFG_RESET_CYCLES = 4;
+  localparam int DRAIN_STEPS = 5;
   localparam int NO_SWITCH = 32'hFFFF_FFFF;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -171,6 +172,7 @@ module nce_tb;
   int trailers_through_beat [BEAT_DEPTH];
   int beat_block [BEAT_DEPTH];
   int beat_offset [BEAT_DEPTH];
+  int beat_waits [BEAT_DEPTH];
 
   function automatic int beat_bases(input int index);
     return beat_mem[index][36] ? int'(beat_mem[index][35:32]) + 1 : 16;
@@ -220,12 +222,15 @@ module nce_tb;
         size = switch_value;
       beat_block[k] = block_total;
       beat_offset[k] = length;
+      beat_waits[k] = 0;
       for (int i = 0; i < beat_bases(k); i++) begin
         if (length == 0) begin
           if (block_total >= BLOCK_DEPTH)
             fail($sformatf("case %s: more than %0d blocks", name, BLOCK_DEPTH));
           block_first_beat[block_total] = k;
           limit = (size & 32'hFF_FFFF) == 0 ? 1 << 24 : size & 32'hFF_FFFF;
+          if (i > 0 && !beat_mem[k][36] && beat_bases(k) - i < DRAIN_STEPS)
+            beat_waits[k]++;
         end
         length++;
         if (length == limit || (beat_mem[k][36] && i == beat_bases(k) - 1)) begin
@@ -665,13 +670,16 @@ module nce_tb;
 
   // the beat before went into an empty skid, so its last base issues two
   // cycles per base after it was taken, and this beat comes the chosen number
-  // of steps too late for the next one
+  // of steps too late for the next one. a block that starts among the last
+  // four bases of that beat, right after a BLOCK_SIZE end, finds no further
+  // beat in the skid and waits out the whole drain first
   function automatic int starve_gap(input int index);
     int steps;
     steps = starve_points % 4 == 3 ? 6 : starve_points % 4 + 1;
     starve_points++;
     starve_steps[index] = steps;
-    return int'(accept_cycle[accept_count - 1] + 2 * beat_bases(index - 1) + 2 * steps) - int'(cycle);
+    return int'(accept_cycle[accept_count - 1] + 2 * beat_bases(index - 1) + 2 * DRAIN_STEPS * beat_waits[index - 1] + 2 * steps)
+           - int'(cycle);
   endfunction
 
   // STAT_STARVED a few cycles after a beat is taken, once its first base has issued
@@ -877,32 +885,21 @@ module nce_tb;
   // with the input always valid the skid takes a beat just as an older one
   // is drained, so the handshake gaps replay the base counts of the beats a
   // fixed depth earlier
-  task automatic workload();
+  task automatic check_pacing(output int best_depth);
     int depth;
     int mismatches;
-    int best_depth;
     int best_mismatches;
-    int first_bad;
-    int start;
-    longint unsigned cycles;
-    longint bases;
-    longint figure;
 
-    run_case(GAP_NONE, READY_ALWAYS);
     if (accept_count != beat_total)
       fail($sformatf("%0d beats accepted, %0d sent", accept_count, beat_total));
 
     best_depth = 0;
     best_mismatches = beat_total;
-    first_bad = 0;
     for (depth = 1; depth <= 4; depth++) begin
       mismatches = 0;
       for (int k = depth + 1; k < beat_total - 1; k++)
-        if (accept_cycle[k + 1] - accept_cycle[k] != 2 * beat_bases(k + 1 - depth)) begin
-          if (mismatches == 0 && depth == 2)
-            first_bad = k;
+        if (accept_cycle[k + 1] - accept_cycle[k] != 2 * beat_bases(k + 1 - depth))
           mismatches++;
-        end
       if (mismatches < best_mismatches) begin
         best_mismatches = mismatches;
         best_depth = depth;
@@ -916,6 +913,17 @@ module nce_tb;
                          k, k + 1, accept_cycle[k + 1] - accept_cycle[k], 2 * beat_bases(k + 1 - depth), beat_bases(k + 1 - depth),
                          k + 1 - depth, best_mismatches));
     end
+  endtask
+
+  task automatic workload();
+    int best_depth;
+    int start;
+    longint unsigned cycles;
+    longint bases;
+    longint figure;
+
+    run_case(GAP_NONE, READY_ALWAYS);
+    check_pacing(best_depth);
 
     // cycles per 1,000 bases issued, over the paced window
     start = best_depth + 1;
@@ -979,20 +987,21 @@ module nce_tb;
     // the directed sweep on its own case, after both resets
     load_case("starve");
     power_on();
-    starve();
+    starve(1'b1);
   endtask
 
   // directed starvation
-  // every beat boundary of the starve case is starved, and the boundaries fall
-  // on each of the first eight bases of blocks ended by TLAST and by
-  // BLOCK_SIZE and on the first base after each seam
-  task automatic starve();
+  // every beat boundary of the case is starved, and the boundaries fall on
+  // each of the first eight bases of blocks ended by BLOCK_SIZE and of blocks
+  // that follow a BLOCK_SIZE end, and with all_ends also of blocks ended by TLAST
+  task automatic starve(input bit all_ends);
     bit [8:0] seen [2];
-    bit after_size;
+    bit [8:0] after_size;
     int block;
     int points;
     int steps;
     int fewest;
+    int waits;
 
     watchdog_cycles = cycle + 60 * base_total + 60000;
     configure();
@@ -1003,35 +1012,112 @@ module nce_tb;
     wait_streams(40 * base_total + 20000);
     check_statistics(1'b1);
 
-    // inside a block every starved boundary must hold the core
+    // inside a block every starved boundary holds the core for exactly the
+    // steps intended, drain steps aside
     seen = '{default: '0};
-    after_size = 1'b0;
+    after_size = '0;
     points = 0;
+    waits = 0;
     fewest = 1 << 30;
+    for (int k = 0; k < beat_total; k++)
+      waits += beat_waits[k];
     for (int k = 1; k < beat_total; k++) begin
       block = beat_block[k];
-      if (beat_offset[k] <= 8)
+      if (beat_offset[k] <= 8) begin
         seen[block_by_size[block]][beat_offset[k]] = 1'b1;
-      if (beat_offset[k] == 0 && block_by_size[block - 1])
-        after_size = 1'b1;
+        if (block > 0 && block_by_size[block - 1])
+          after_size[beat_offset[k]] = 1'b1;
+      end
       if (beat_offset[k] > 0) begin
         steps = starve_count[k] - starve_count[k - 1];
         if (steps < 1)
           fail($sformatf("beat %0d, base %0d of block %0d, offered %0d steps late, starved no step", k, beat_offset[k], block,
                          starve_steps[k]));
+        if (steps != starve_steps[k])
+          fail($sformatf("beat %0d, base %0d of block %0d, offered %0d steps late, starved %0d steps", k, beat_offset[k], block,
+                         starve_steps[k], steps));
         fewest = steps < fewest ? steps : fewest;
         points++;
       end
     end
-    $display("%0d starved beat boundaries, %0d inside blocks with %0d or more starved steps each", starve_points, points, fewest);
-    if (seen[0][7:0] != 8'hFF || seen[1][7:0] != 8'hFF || !after_size)
-      fail($sformatf("starved bases %09b of blocks ended by TLAST and %09b of blocks ended by BLOCK_SIZE, after a size end %0d",
+    $display("%0d starved beat boundaries, %0d inside blocks with %0d or more starved steps each, %0d block starts after a full drain",
+             starve_points, points, fewest, waits);
+    if ((all_ends && seen[0][7:0] != 8'hFF) || seen[1][7:0] != 8'hFF || after_size[7:0] != 8'hFF)
+      fail($sformatf("starved bases %09b of blocks ended by TLAST, %09b of blocks ended by BLOCK_SIZE, %09b after a size end",
                      seen[0], seen[1], after_size));
+  endtask
+
+  // block ends by BLOCK_SIZE with one to four bases of the next block in the
+  // same beat, and then no input
+  // after the handshake of the second beat at most the 32 bases of both beats
+  // issue, then the drain steps, and the last decisions of the block cross the
+  // pipeline (c0 to c11) and the output unit in fewer than 40 cycles
+  localparam int SIZE_DRAIN_LIMIT = 2 * (32 + DRAIN_STEPS) + 40;
+
+  task automatic size_drain();
+    longint unsigned stopped;
+    int waited;
+    int slowest;
+    string what;
+
+    watchdog_cycles = cycle + 20000;
+    slowest = 0;
+    for (int size = 31; size >= 28; size--) begin
+      if (size != 31)
+        load_case($sformatf("size_drain_%0d", size));
+      configure();
+      ready_mode = READY_ALWAYS;
+      gap_mode = GAP_NONE;
+      for (int phase = 0; phase < 2; phase++) begin
+        // core reset released at one cfg_clk phase, beats sent at either
+        do
+          @(negedge clk);
+        while (cfg_clk != 1'b0);
+        restart_stream();
+        do
+          @(negedge clk);
+        while (cfg_clk != phase);
+
+        if (size == 31)
+          what = $sformatf("BLOCK_SIZE %0d, 1 base of block 1 in the input, beats at cfg_clk phase %0d", size, phase);
+        else
+          what = $sformatf("BLOCK_SIZE %0d, %0d bases of block 1 in the input, beats at cfg_clk phase %0d", size, 32 - size, phase);
+        send_beats(0, 2);
+        stopped = cycle;
+        wait_trailers(1, SIZE_DRAIN_LIMIT, what);
+        waited = int'(cycle - stopped);
+        slowest = waited > slowest ? waited : slowest;
+
+        // the first base of block 1 issues once the drain has ended
+        repeat (20) @(negedge clk);
+        expect_read(ADDRESS_BASES, beat_bases(0) + beat_bases(1), OKAY);
+        expect_read(ADDRESS_BLOCKS, 1, OKAY);
+        expect_read(ADDRESS_SIZE_ENDS, 1, OKAY);
+        if (trailers_seen[0] != 1 || trailers_seen[1] != 1)
+          fail($sformatf("%s: a trailer of block 1 before its last beat", what));
+
+        send_beats(2, beat_total);
+        wait_streams(2000);
+        check_statistics(1'b1);
+        $display("%s: trailers of block 0 after %0d cycles", what, waited);
+      end
+    end
+    $display("block 0 drained within %0d cycles of the last handshake, limit %0d", slowest, SIZE_DRAIN_LIMIT);
   endtask
 
   // plain cases
   task automatic plain();
     run_case(GAP_NONE, READY_ALWAYS);
+    check_statistics(1'b0);
+  endtask
+
+  // blocks cut by BLOCK_SIZE late in a beat start while the next beat waits
+  // in the skid, so they keep the two-cycle pace as blocks ended by TLAST do
+  task automatic block_size();
+    int depth;
+    run_case(GAP_NONE, READY_ALWAYS);
+    check_pacing(depth);
+    $display("%0d beats paced at two cycles per base, skid depth %0d beats", beat_total, depth);
     check_statistics(1'b0);
   endtask
 
@@ -1053,11 +1139,19 @@ module nce_tb;
       "short_blocks":
         plain();
       "block_size":
-        plain();
+        block_size();
       "learn_rate":
         plain();
       "drain":
         drain();
+      "size_drain": begin
+        size_drain();
+        load_case("size_starve");
+        power_on();
+        starve(1'b0);
+      end
+      "size_starve":
+        starve(1'b0);
       "regs":
         registers();
       "resets":
@@ -1076,6 +1170,8 @@ module nce_tb;
         case_name = "random";
       "regs", "resets":
         case_name = "short_blocks";
+      "size_drain":
+        case_name = "size_drain_31";
       default:
         case_name = test;
     endcase

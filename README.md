@@ -4,7 +4,7 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 
 <img src="runs/r12_routed.png" width="420" alt="routed layout of run r12">
 
-**Status: release 1.1, SIGNOFF PASS, every project rule met.** Release 1.1 is the design of commit 97e7bd6, built and judged by one `make signoff` from a clean checkout in run r12 (`runs/r12_signoff.rst`), which exited with status 0. In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS with 28 checks passed, `make views` built the hand-off views from its database, and `signoff run signoff/nce.toml --release` passed the release bars. The rule check counts 0 padding, 0 reserved-track and 0 clock-layer violations on the final database after the ECO. The clock nets above the leaf level are routed first and alone right after global routing and held through the flow's route (`doc/specification.rst`, section Clock structure). The RTL is that of release 1.0.
+**Status: release 1.1, SIGNOFF PASS, every project rule met.** Release 1.1 is the design of commit 97e7bd6, built and judged by one `make signoff` from a clean checkout in run r12 (`runs/r12_signoff.rst`), which exited with status 0. In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS with 28 checks passed, `make views` built the hand-off views from its database, and `signoff run signoff/nce.toml --release` passed the release bars. The rule check counts 0 padding, 0 reserved-track and 0 clock-layer violations on the final database after the ECO. The clock nets above the leaf level are routed first and alone right after global routing and held through the flow's route (`doc/specification.rst`, section Clock structure). The RTL of release 1.1 is that of release 1.0. The RTL of this checkout differs from it in the start of a block during a drain (`doc/specification.rst`, section Base steps and the advance enable), and its layout is run r15.
 
 Release 1.0 remains the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`), with 21 clock wires on M2 to M4.
 
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow` |
 | `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, the clock-wire check run on a wire moved by one track, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
-| `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check, the clock, cell and pin measurements, the scan shift simulation and the four-state reset check; writes the worst setup and hold paths of each mode to `build/worst_paths.rst` (`scripts/worst_paths.py`) |
+| `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check and its planted faults (`tests/rules/run.sh`), the clock, cell and pin measurements, the scan shift simulation and the four-state reset check; writes the worst setup and hold paths of each mode to `build/worst_paths.rst` (`scripts/worst_paths.py`) |
 | `make marker-self-test` | by hand on a final database: makes one M2 short between two signal nets and passes only if the ECO's marker recount (the hold stage's third route round) counts it (`scripts/marker_recount_self_test.tcl`; about 24 GB and ten minutes) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases |
 
