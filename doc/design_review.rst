@@ -126,4 +126,4 @@ The architecture was reviewed before design work by reviewers who had no part in
      - serious
      - During a drain a block starts only when the input unit holds the bases that carry the drain out, or the new block's end, and otherwise waits for the drain to end. The design is rebuilt from synthesis (run r15).
      - size_drain with its size_starve sweep, homopolymer (directed starvation), block_size (pacing)
-     - not run yet
+     - passes in ``make ci`` on commit d5a1e8b

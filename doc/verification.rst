@@ -176,7 +176,7 @@ The block_size run makes the same check of the handshake gaps. In its case BLOCK
 Coverage and mutants
 --------------------
 
-The figures below come from ``signoff run signoff/nce.toml --only design,bench,coverage,mutants`` on the RTL and testbench of commit 4aa78f7 (the RTL of commit d76ef24, with its fix of BVALID and RVALID, and the testbench check of outstanding responses). The design check and all eleven runs passed. Coverage and mutants also run in continuous integration.
+The figures below come from ``signoff run signoff/nce.toml --only lock,design,bench,coverage,mutants`` in ``make ci`` on a clean clone of commit d5a1e8b (the RTL with the start rule of a block during a drain, and the size_drain run). The design check and all twelve runs passed. Coverage and mutants also run in continuous integration.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +186,10 @@ The figures below come from ``signoff run signoff/nce.toml --only design,bench,c
      - Result
    * - testbench runs
      - every run passes
-     - 11 of 11
+     - 12 of 12
    * - simulation time of all runs
      - about 40 s
-     - 0.42 s on the RTL
+     - 0.33 s on the RTL
    * - line coverage
      - 90%
      - 99.368% (786 of 791)
@@ -201,7 +201,7 @@ The figures below come from ``signoff run signoff/nce.toml --only design,bench,c
      - 93.3%, 28 of 30 caught, 1 set aside and redrawn
    * - mutants in control logic
      - 70%
-     - 90%, 18 of 20 caught, 2 proved equivalent
+     - 90%, 18 of 20 caught, 1 proved equivalent
 
 The code not reached is a coder decision that shifts out four bytes at once (``rtl/nce_coder.sv`` line 129), weight saturation in the mixer (from line 297 of ``rtl/nce_mixer.sv``), and the mixer's forwarding of a weight set that is written in the cycle in which the next decision reads it for its update (lines 280 and 281). No input reaches that forwarding, because consecutive decisions belong to different tree nodes and so to different weight sets.
 
@@ -310,7 +310,7 @@ Worst-path extraction
 Planted faults of the rule check
 --------------------------------
 
-``tests/rules/run.sh`` gives the rule check and the measurements a bad input. It copies the final database, plants one fault in each copy (``tests/rules/plant.tcl``), runs the script that must count it, and passes only if that script fails and names the fault. The faults are a two-input gate moved against a flip-flop (padding), a 2 um M7 wire on a reserved track (reserved_m7), a 3 um M3 wire on the net of ``clk`` (clock_layers), a database without the M7 track grid (reserved_m7 unchecked), a west pin moved to the east edge (``scripts/measure_pins.tcl``), every other logic cell swapped to SLVT (``scripts/measure_cells.tcl``) and four delay cells in front of one flip-flop's clock pin (``scripts/measure_clock.tcl``). A database that cannot be read must leave all three rules unchecked. ``make signoff`` runs it on the final database after the rule check and fails when it fails.
+``tests/rules/run.sh`` gives the rule check and the measurements a bad input. It copies the final database, plants one fault in each copy (``tests/rules/plant.tcl``), runs the script that must count it, and passes only if that script fails and names the fault. The faults are a two-input gate moved against a flip-flop (padding), a 2 um M7 wire on a reserved track (reserved_m7), a 3 um M3 wire on the net of ``clk`` (clock_layers), a database without the M7 track grid (reserved_m7 unchecked), a west pin moved to the east edge (``scripts/measure_pins.tcl``), every other logic cell swapped to SLVT (``scripts/measure_cells.tcl``) and four delay cells in front of one flip-flop's clock pin (``scripts/measure_clock.tcl``). A database that cannot be read must leave all three rules unchecked. ``make signoff`` runs it on the final database after the rule check and fails when it fails. In run r15 all 8 faults were counted (``runs/r15_signoff.rst``).
 
 Not verified yet
 ----------------
@@ -320,5 +320,7 @@ The following are not verified yet:
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
 * why the router's rounds within the hold stage count two shorts that a router pass in a process of its own does not count over the same wires (trials T15, E2 and E3 in ``runs/r14_signoff.rst``). The ECO's marker count rests on the router's own checker in the third round; the independent check of the layout is sign-off's DRC with the kit's deck.
+
+* the two clock-tree fixes that follow run r15, the move of registers hung on a far leaf buffer and the tree without dummy loads. Trial T16 ran them on r15's placement through the clock route, and no detailed route, ECO or sign-off has judged them.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -60,6 +60,9 @@ export PRE_DETAIL_PLACE_TCL = $(NCE_SCRIPTS)/padding.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(NCE_SCRIPTS)/pre_cts.tcl
+# no dummy loads: in run r15 the tree builder stood a dummy load's input 0.2 um from the output of the buffer that drives it, and the
+# clock route joined the two on M2 over 1.5 um, against the clock-layer rule
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(NCE_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

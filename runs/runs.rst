@@ -186,5 +186,15 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 2 router (third round), 0 KLayout
      - 9,588
      - 70,504
+   * - r15
+     - d5a1e8b, MODELS = 5
+     - ECO final; one make signoff, SIGNOFF FAIL (clock slew at one pin), clock-layer rule 2, make exits 2
+     - +58.6
+     - 0
+     - +5.09
+     - 0
+     - 1 router (third round), 0 KLayout
+     - 9,528
+     - 69,947
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r12_signoff.rst`` (with the stopped runs r10 and r11), ``r13_signoff.rst`` (with trial T14), ``r14_signoff.rst`` (with trials T15 and T15b), and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r12_signoff.rst`` (with the stopped runs r10 and r11), ``r13_signoff.rst`` (with trial T14), ``r14_signoff.rst`` (with trials T15 and T15b), ``r15_signoff.rst`` (with trial T16), and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.

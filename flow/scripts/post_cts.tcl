@@ -1,3 +1,5 @@
+source $::env(NCE_SCRIPTS)/clock_strays.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
