@@ -101,7 +101,7 @@ views: eco
 FINAL = $(FLOW_TREE)/results/asap7/nce/eco
 ECO_SCRIPTS = flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_clock_route.tcl flow/scripts/eco_hold.tcl \
 	flow/scripts/eco_route.tcl flow/scripts/clock_guides.tcl flow/scripts/clock_rows.tcl flow/scripts/clock_wire_self_test.tcl \
-	flow/scripts/clock_alone.tcl
+	flow/scripts/clock_alone.tcl flow/scripts/eco_hold_route.tcl
 
 eco: final
 	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
@@ -120,7 +120,9 @@ $(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 		NCE_SPEF_OUT=$(abspath $(FINAL))/6_0_clocked.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
 		NCE_DB_IN=$(abspath $(FINAL))/6_0_clocked_named.odb NCE_SPEF_IN=$(abspath $(FINAL))/6_0_clocked.spef \
-		NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
+		NCE_DB_OUT=$(abspath $(FINAL))/6_0_held.odb
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_hold_route.tcl RUN_LOG_NAME_STEM=7_eco_hold_route \
+		NCE_DB_IN=$(abspath $(FINAL))/6_0_held.odb NCE_DB_OUT=$(abspath $(FINAL))/6_1_fill.odb
 # the ECO's clock-wire check must name a clock wire moved by one track
 	NCE_DB=$(abspath $(FINAL))/6_1_fill.odb NCE_SCRIPTS=$(CURDIR)/flow/scripts \
 		openroad -no_init -no_splash -exit flow/scripts/clock_wire_self_test.tcl > $(FINAL)/clock_wire_self_test.log; \

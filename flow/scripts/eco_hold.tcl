@@ -110,20 +110,5 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -allow_congestion
 
-# clock nets
-# every clock net keeps its wires, so the clock arrivals stay those of the extraction that the repair used. the guides of the
-# clock nets above the leaf level are moved up again all the same, in case the router takes up a clock wire beside a change
-source $::env(NCE_SCRIPTS)/clock_guides.tcl
-source $::env(NCE_SCRIPTS)/clock_rows.tcl
-set geometry [clock_wire_geometry]
-# this is the ECO's last route, so markers left after its second round are counted again over the written wires
-eco_detailed_route 7_eco_hold 1
-set changed [changed_clock_wires $geometry [clock_wire_geometry]]
-puts "eco_hold: [llength $changed] clock nets have wires of new geometry after the detailed route: $changed"
-
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
+# the database goes to the route stage, which reads it in a process of its own
 write_db $::env(NCE_DB_OUT)

@@ -4,16 +4,16 @@
 # with the rule and an M1 rail or a signal net, and kept all 78 through two iterations on wires that it was not asked to
 # route. nets that are routed again keep the rule
 # the router can stop with DRT-1231 on a pin of an untouched net next to the change; that net's wires are destroyed as well
-# and the route is run again. a route that ends with markers has the wires of every signal net in a marker destroyed, and is
-# run once more on the guides that those nets keep; a clock net keeps its wires, since routed again on its guides it can take
+# and the route is run again. a route that ends with markers has the wires of the small signal nets in each marker destroyed (see
+# below), and is run once more on the guides that those nets keep; a clock net keeps its wires, since routed again on its guides it can take
 # M2 to M4 (on r09's database the markers were 10 end-of-line keep-outs between a clock net's pin-access stack and a signal
 # net's, and clknet_0_clock_coder0, routed again with the signal nets, came back with 1.04 um of M2)
 # with recount set, markers left after that second round are counted once more by a third round that destroys no wire and
 # runs the router's first iteration over the written wires. runs r12 and r13 ended the hold stage with an M2 short between
 # table16/net7202 and net11212 beside hold11229 that the written wires do not have (they stand 0.08 um apart on that
 # track), and the router run once more over r13's final database, with nothing destroyed, counted 0 markers on the whole
-# block (trial T15). in run r14 the third round, within the hold stage, counted the same 2 markers as the second. the second
-# round's report is kept beside the stage's report. markers that the third round counts stand in the stage's report
+# block (trial T15). in run r14 the third round, within the hold stage, counted the same 2 markers as the second. the first and
+# second rounds' reports are kept beside the stage's report. markers that the third round counts stand in the stage's report
 proc eco_detailed_route {stage {recount 0}} {
   set block [ord::get_db_block]
   set report $::env(REPORTS_DIR)/${stage}_drc.rpt
@@ -69,13 +69,31 @@ proc eco_detailed_route {stage {recount 0}} {
         if {[regexp {^\s*violation type:} $line]} {
           incr markers
         } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+          # of the marker's signal nets, those with at most 16 pins are routed again, and where every one has more, the one
+          # with the fewest. in run r16 the second round routed again two nets of 69 and 65 loads spread over up to 13 by 30 um
+          # of table T12, and their new wires left two shorts that sign-off found
+          set small {}
+          set smallest {}
           foreach source [split [string trim $sources]] {
             if {[regexp {^net:(.+)$} $source -> name]} {
               set net [$block findNet $name]
               if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-                dict set nets $name $net
+                set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+                if {$pins <= 16} {
+                  lappend small $name $net
+                }
+                if {$smallest eq "" || $pins < [lindex $smallest 0]} {
+                  set smallest [list $pins $name $net]
+                }
               }
             }
+          }
+          if {[llength $small] > 0} {
+            foreach {name net} $small {
+              dict set nets $name $net
+            }
+          } elseif {$smallest ne ""} {
+            dict set nets [lindex $smallest 1] [lindex $smallest 2]
           }
         }
       }
@@ -89,15 +107,15 @@ proc eco_detailed_route {stage {recount 0}} {
       }
       set markers [lindex $counts end]
     }
-    puts "$stage: detailed route round $round ends with $markers markers on [dict size $nets] signal nets"
+    puts "$stage: detailed route round $round ends with $markers markers, [dict size $nets] signal nets to route again"
     if {$markers == 0 || $round == $last} {
       return $markers
     }
+    if {[file exists $report]} {
+      file copy -force $report $::env(REPORTS_DIR)/${stage}_drc_round$round.rpt
+    }
     if {$round == 2} {
       # the third round destroys nothing
-      if {[file exists $report]} {
-        file copy -force $report $::env(REPORTS_DIR)/${stage}_drc_round2.rpt
-      }
       continue
     }
     if {[dict size $nets] == 0} {

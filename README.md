@@ -6,7 +6,7 @@ Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer
 
 **Status: release 1.1, SIGNOFF PASS, every project rule met. The RTL of this checkout is not signed off.** Release 1.1 is the design of commit 97e7bd6, built and judged by one `make signoff` from a clean checkout in run r12 (`runs/r12_signoff.rst`), which exited with status 0. In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS with 28 checks passed, `make views` built the hand-off views from its database, and `signoff run signoff/nce.toml --release` passed the release bars. The rule check counts 0 padding, 0 reserved-track and 0 clock-layer violations on the final database after the ECO. The clock nets above the leaf level are routed first and alone right after global routing and held through the flow's route (`doc/specification.rst`, section Clock structure). The RTL of release 1.1 is that of release 1.0.
 
-The RTL of this checkout differs from release 1.1 in the start of a block during a drain (`doc/specification.rst`, section Base steps and the advance enable), which repairs a block ended by BLOCK_SIZE that did not drain without further input. Its layout, one `make signoff` of commit d5a1e8b in run r15 (`runs/r15_signoff.rst`), gave SIGNOFF FAIL and exit status 2. One register clock pin has 81.3 ps of slew at TT against 60, because the tree builder hung it on a leaf buffer 109 um away, and the rule check counts 2 clock-layer violations, M2 joins of 1.5 um between a dummy load and the buffer beside it. The flow now moves such a register to a nearer leaf net and builds the tree without dummy loads. Trial T16 tried both fixes through the clock route on r15's placement, and the next clean run has to judge them.
+The RTL of this checkout differs from release 1.1 in the start of a block during a drain (`doc/specification.rst`, section Base steps and the advance enable), which repairs a block ended by BLOCK_SIZE that did not drain without further input. It has been laid out twice, and neither layout is signed off. Run r15 (commit d5a1e8b, `runs/r15_signoff.rst`) failed on the clock slew at one register pin and 2 clock-layer violations. The flow then gained two clock-tree rules, and run r16 (commit 5a48c0e, `runs/r16_signoff.rst`), one clean `make signoff` that exited with status 2, met both: every register clock pin within the slew limit, and 0 padding, 0 reserved-track and 0 clock-layer violations. r16 gave SIGNOFF FAIL on routing and LVS, because the ECO's hold stage, in its second route round, routed again two nets of table T12 with 69 and 65 loads, whose new wires left two shorts, and on a pending row of r15 under which nothing failed, which is now removed. The hold stage's detailed route now runs in a process of its own, and its second round routes again only the nets of each marker with at most 16 pins, or the one with the fewest pins where all have more (`doc/specification.rst`, section Clock structure). On r16's databases, with the same 6 hold buffers, that route passed sign-off's routing check, LVS and DRC (trial T17b, `runs/r16_signoff.rst`), though the router still counts 3 markers there. The next clean run has to judge the change.
 
 Release 1.0 remains the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`), with 21 clock wires on M2 to M4.
 
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 |---|---|
 | `make ci` | the test command: the model test, `signoff run --only lock,design,bench,coverage,mutants` and the four-state reset check with its self-test, beside the flow through global placement with its log checks, after which `signoff run --early`, the floorplan check with its wrong input and the scan shift simulation with its self-test run together on the placed database |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow` |
-| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, the clock-wire check run on a wire moved by one track, then its report and GDS |
+| `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, its detailed route in a process of its own, the clock-wire check run on a wire moved by one track, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
 | `make signoff` | the flow from synthesis to the ECO's GDS, then the sign-off command, the rule check and its planted faults (`tests/rules/run.sh`), the clock, cell and pin measurements, the scan shift simulation and the four-state reset check; writes the worst setup and hold paths of each mode to `build/worst_paths.rst` (`scripts/worst_paths.py`) |
 | `make marker-self-test` | by hand on a final database: makes one M2 short between two signal nets and passes only if the ECO's marker recount (the hold stage's third route round) counts it (`scripts/marker_recount_self_test.tcl`; about 24 GB and ten minutes) |
@@ -66,6 +66,6 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-`signoff/pending` lists the two misses of run r15, the clock slew at one register pin and the clock-layer rule (see Status). They are the next work, and release 1.1 has neither. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+`signoff/pending` is empty. The misses of run r16, the two shorts in routing and LVS, are not listed there, because the flow has been changed to remove them and sign-off fails a pending row under which nothing fails; they stay open here and in Status until a run judges the change. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
 
-The ECO's router marker count is 2 in release 1.1 (r12 and r14) and 1 in r15, not zero. In r15 it is an M2 short between `regs/_0179_` and `regs/net5577` beside the cfg_clk chain, which sign-off's DRC does not find either. The two of release 1.1 are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2. Routing the four nets in the markers again in a process of its own that reads r14's final database ended with 0 (trial E3), so the next method is to run the hold stage's detailed route in a process of its own; it has not been tried in the flow. The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
+The ECO's router marker count is 2 in release 1.1 (r12 and r14), 1 in r15 and 23 in r16 (13 distinct), not zero. In r15 it is an M2 short between `regs/_0179_` and `regs/net5577` beside the cfg_clk chain, which sign-off's DRC does not find either. The two of release 1.1 are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2. Routing the four nets in the markers again in a process of its own that reads r14's final database ended with 0 (trial E3), so the hold stage's detailed route now runs in a process of its own. On r16's database that alone did not clear the markers (trials E4 and T17 in `runs/r16_signoff.rst`); with its second round routing again only the nets of each marker with at most 16 pins, sign-off's routing check and LVS passed on the result, while the router still counted 3 markers (trial T17b). The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
