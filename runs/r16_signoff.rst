@@ -154,3 +154,4 @@ Each trial below worked on a copy of r16's databases in a folder of its own, at 
 * E4 (17:25 to 17:45 UTC). r16's ``6_1_fill.odb`` read in a process of its own, fillers removed, the wires of the 9 signal nets in the hold stage's markers destroyed (``net6804``, ``net6805``, ``table12/net6610``, ``table12/_0626_``, ``table12/_0611_``, ``table12/net10223``, ``table12/_1592_``, ``table12/_0672_``, ``table12/_2869_``), then ``eco_detailed_route``. Round 1 ended with 4 markers and round 2 with the same 4, end-of-line keep-outs between ``net6804`` and ``table12/_2869_`` and a short between ``net6805`` and ``table12/read_data[178]``. The trial was stopped in round 3. So routing those nets again in a process of its own, as trial E3 did on r14's database, did not clear the markers here.
 * T17 (17:40 to 18:40 UTC). The hold stage split in two: ``flow/scripts/eco_hold.tcl`` on r16's ``6_0_clocked_named.odb`` and ``6_0_clocked.spef`` added the same 6 buffers as r16 and wrote its database after the incremental global route, and ``flow/scripts/eco_hold_route.tcl`` routed it in a process of its own, with a second round that routed again only the signal net with the fewest pins of each marker. Round 1 ended with the 3 markers that r16's round 1 had (shorts between ``table12/net10223`` and ``table12/_1592_`` and between ``table12/_0672_`` and ``table12/_2869_``, a V3 cut spacing between ``net6804`` and ``table12/_0626_``). Rounds 2 and 3 ended with the same 3 (4 and 5 entries), and no clock net's wires changed. The rule check counted 0, 0 and 0 on the final database. ``signoff run signoff/nce.toml --only routing,lvs,drc`` on it failed LVS and the routing check's shorts on the short between ``table12/_1592_`` and ``table12/net10223`` at x 81.459 um, y 79.605 um, beside hold buffer ``table12/hold10240``; it was stopped before its routing rules and DRC had ended. In r16, where the second round routed both nets of that short again, sign-off did not find it.
 * T17b (18:39 to 19:25 UTC). As T17, with a second round that routes again every signal net in a marker that has at most 16 pins, or the one with the fewest pins where all have more. On T17's markers that is every net but ``net6804``. Round 1 ended with the same 3 markers and 5 nets to route again. Rounds 2 and 3 ended with the same 3 markers (3 entries each), and no clock net's wires changed. The route process stopped with an error (``Ambiguous command name "y"``) after it had placed the fillers, connected the supplies and written its database, because a comment of two lines had been added to its script during the run; the database holds 105,515 fillers with no unconnected pin. The rule check counted 0, 0 and 0 on it. ``signoff run signoff/nce.toml --only routing,lvs,drc`` on it passed ``routing`` (5 of 5 items) and ``lvs`` (7 of 7 items) and ``drc`` (3 of 3 items, on the deck's 74 windows), with the verdict SIGNOFF PARTIAL. So the markers that the stage still counts, the two M2 shorts and the V3 cut spacing above, are not in the written layout as sign-off reads it. Timing was not checked, because the hold buffers, their placement and every net outside the five are those of r16. Nothing of T17b has been through a full run.
+* T18 (19:32 to 19:58 UTC). The ECO's chain route stage (``flow/scripts/eco_clock_route.tcl``) with T17b's rule, on r16's ``6_0_named.odb`` and chain file. Round 1 ended with 35 markers and 16 signal nets to route again, and round 2 with 40, as in r16, and no clock net outside the chain changed its wires. Every signal net in those markers has at most 16 pins, so the rule routed again the same nets as r16's stage.
