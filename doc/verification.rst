@@ -296,7 +296,7 @@ Each routed stage of the ECO reads the geometry of every clock net's wire before
 ECO marker recount
 ------------------
 
-The hold stage is the ECO's last detailed route, and it runs in a process of its own (``flow/scripts/eco_hold_route.tcl``) that reads the database the hold repair writes after its incremental global route. Markers left after its second round are counted once more by a third round that destroys no wire and runs the router's iteration 0 over the written wires (``eco_detailed_route`` in ``flow/scripts/eco_route.tcl``), and that count is the ECO's marker count. In run r14 it counted the same 2 markers as the first two rounds. The first and second rounds' reports are kept as ``7_eco_hold_route_drc_round1.rpt`` and ``7_eco_hold_route_drc_round2.rpt``. In run r16 the stage, then still in the process of the hold repair, counted 3, 13 and 23 markers in its three rounds, and sign-off found two of them as shorts (``runs/r16_signoff.rst``). Runs r12 and r13 ended their hold stage with an M2 short between ``table16/net7202`` and ``net11212`` beside hold buffer ``hold11229``, at x 136.399 to 136.463 um, y 102.636 to 102.654 um. In r13's final database the two nets' wires on that track stand 0.08 um apart. Trial T15 ran the router's iteration 0 over r13's final database, with fillers removed and no wire destroyed, at eight threads: it counted 0 markers on the whole block.
+The hold stage is the ECO's last detailed route, and it runs in a process of its own (``flow/scripts/eco_hold_route.tcl``) that reads the database the hold repair writes after its incremental global route. Markers left after its second round are counted once more by a third round that destroys no wire and runs the router's iteration 0 over the written wires (``eco_detailed_route`` in ``flow/scripts/eco_route.tcl``), and that count is the ECO's marker count. In run r14 it counted the same 2 markers as the first two rounds. The first and second rounds' reports are kept as ``7_eco_hold_route_drc_round1.rpt`` and ``7_eco_hold_route_drc_round2.rpt``. In run r16 the stage, then still in the process of the hold repair, counted 3, 13 and 23 markers in its three rounds, and sign-off found two of them as shorts (``runs/r16_signoff.rst``). In run r17, in a process of its own, it counted 3 markers in each round, and sign-off's routing check, LVS and DRC passed (``runs/r17_signoff.rst``). Runs r12 and r13 ended their hold stage with an M2 short between ``table16/net7202`` and ``net11212`` beside hold buffer ``hold11229``, at x 136.399 to 136.463 um, y 102.636 to 102.654 um. In r13's final database the two nets' wires on that track stand 0.08 um apart. Trial T15 ran the router's iteration 0 over r13's final database, with fillers removed and no wire destroyed, at eight threads: it counted 0 markers on the whole block.
 
 ``scripts/marker_recount_self_test.tcl`` (``make marker-self-test``) gives that call a bad input. On the first M2 track where one signal net's run ends less than 0.3 um before another's begins, it extends the first run over the start of the second, runs the third round's router call, and passes only if the router counts a short that names both nets. Trial T15b made the same kind of bad input by hand on r13's final database: ``net11212`` was given an M2 run from x 136.413 um, over the via of ``table16/net7202`` to M3. The router's iteration 0 counted 1 marker, the short between those two nets at x 136.404 to 136.427 um, and did not mend it.
 
@@ -320,7 +320,6 @@ The following are not verified yet:
 * a BLOCK_SIZE write meeting a reset. The trials write LEARN_RATE, which takes the same path into the core, because a cut by BLOCK_SIZE changes the coded words and a case holds one expected stream.
 * the RTL runs from a random start with the RTL assertions on. With ``+verilator+rand+reset+2`` and seed 2, every run stops before the first reset on the overflow assertion of ``rtl/nce_output.sv``, which judges the random state before any reset has acted. The gate-level runs from random starts, which carry no assertion, pass.
 * why the router's rounds within the hold stage count two shorts that a router pass in a process of its own does not count over the same wires (trials T15, E2 and E3 in ``runs/r14_signoff.rst``). In run r16 the stage's last round counted 13 distinct markers; sign-off's routing check and LVS found the shorts on ``net6804`` among them and not the shorts between ``table12/net10223`` and ``table12/_1592_`` or between ``table12/_0672_`` and ``table12/_2869_``, for which the stage had routed both nets again. In trial T17, which routed again only ``table12/net10223`` of the first pair, sign-off found that short. The ECO's marker count rests on the router's own checker in the third round; the independent checks of the layout are sign-off's routing check, LVS and DRC with the kit's deck.
-* the hold stage's route in a process of its own with its rule for the nets routed again after a round with markers. Trials on r16's database (``runs/r16_signoff.rst``) ran them, and no full run has.
-  In trial T17b, on r16's databases with the same hold buffers, sign-off's routing check and LVS passed on the result, while the router's own count stayed at 3 markers.
+* that the ECO's router markers are absent from the layout. In run r17 the hold stage's router counted 3 markers (two M2 shorts and a V3 cut spacing beside the hold buffers of table T12) in each of its three rounds. Sign-off's routing check, LVS and DRC passed on the final database, but DRC with the kit's deck ran on 74 of the die's 368 windows, and no window was drawn at those markers on purpose.
 
 Macro timing rests on typical-only views and is an estimate.

@@ -206,5 +206,15 @@ One row for each run that decided something. Slack is at the SS corner (0.63 V, 
      - 23 router (third round), 0 KLayout
      - 9,472
      - 69,489
+   * - r17
+     - d6a930c, MODELS = 5, release 1.2
+     - ECO final; one make signoff, SIGNOFF PASS, clock-layer rule 0, make exits 0; views and release pass
+     - +60.6
+     - 0
+     - +5.94
+     - 0
+     - 3 router (third round), 0 KLayout
+     - 9,472
+     - 69,489
 
-Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r12_signoff.rst`` (with the stopped runs r10 and r11), ``r13_signoff.rst`` (with trial T14), ``r14_signoff.rst`` (with trials T15 and T15b), ``r15_signoff.rst`` (with trial T16), ``r16_signoff.rst`` (with trials E4, T17, T17b and T18), and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.
+Records: ``r01_synth_models6.rst``, ``r02_place_models5.rst``, ``r03_ci_flow.rst``, ``r04_route.rst``, ``r05_route.rst``, ``r05b_eco.rst``, ``r06_signoff.rst``, ``r07_signoff.rst``, ``r08_signoff.rst``, ``r09_signoff.rst``, ``r12_signoff.rst`` (with the stopped runs r10 and r11), ``r13_signoff.rst`` (with trial T14), ``r14_signoff.rst`` (with trials T15 and T15b), ``r15_signoff.rst`` (with trial T16), ``r16_signoff.rst`` (with trials E4, T17, T17b and T18), ``r17_signoff.rst`` (release 1.2), and ``ci01_side_by_side.rst`` for continuous integration. The base variant of r05 was judged by sign-off without the source checks; its slack, DRC and drop figures are from that run.

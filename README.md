@@ -2,38 +2,38 @@
 
 Fibrolite-NCE is the nucleotide context-mixing compression engine of a sequencer ASIC. It takes 2-bit base codes on a 32-bit AXI4-Stream, predicts each base as two binary decisions from five context models (orders 4, 8, 12, 16 and 20 in eight SRAM macros), mixes their predictions in a logistic mixer that learns online, and codes the decisions with two binary arithmetic coders whose bytes leave on a 64-bit AXI4-Stream. It is a flat hardened block `nce` on ASAP7, at 800 MHz, one base every two cycles.
 
-<img src="runs/r12_routed.png" width="420" alt="routed layout of run r12">
+<img src="runs/r17_routed.png" width="420" alt="routed layout of run r17">
 
-**Status: release 1.1, SIGNOFF PASS, every project rule met. The RTL of this checkout is not signed off.** Release 1.1 is the design of commit 97e7bd6, built and judged by one `make signoff` from a clean checkout in run r12 (`runs/r12_signoff.rst`), which exited with status 0. In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS with 28 checks passed, `make views` built the hand-off views from its database, and `signoff run signoff/nce.toml --release` passed the release bars. The rule check counts 0 padding, 0 reserved-track and 0 clock-layer violations on the final database after the ECO. The clock nets above the leaf level are routed first and alone right after global routing and held through the flow's route (`doc/specification.rst`, section Clock structure). The RTL of release 1.1 is that of release 1.0.
+**Status: release 1.2, SIGNOFF PASS, every project rule met.** Release 1.2 is the design of commit d6a930c, built and judged by one `make signoff` from a clean checkout in run r17 (`runs/r17_signoff.rst`), which exited with status 0. In that run `signoff run signoff/nce.toml` gave SIGNOFF PASS with 28 checks passed, `make views` built the hand-off views from its database, and `signoff run signoff/nce.toml --release` passed the release bars. The rule check counts 0 padding, 0 reserved-track and 0 clock-layer violations on the final database after the ECO.
 
-The RTL of this checkout differs from release 1.1 in the start of a block during a drain (`doc/specification.rst`, section Base steps and the advance enable), which repairs a block ended by BLOCK_SIZE that did not drain without further input. It has been laid out twice, and neither layout is signed off. Run r15 (commit d5a1e8b, `runs/r15_signoff.rst`) failed on the clock slew at one register pin and 2 clock-layer violations. The flow then gained two clock-tree rules, and run r16 (commit 5a48c0e, `runs/r16_signoff.rst`), one clean `make signoff` that exited with status 2, met both: every register clock pin within the slew limit, and 0 padding, 0 reserved-track and 0 clock-layer violations. r16 gave SIGNOFF FAIL on routing and LVS, because the ECO's hold stage, in its second route round, routed again two nets of table T12 with 69 and 65 loads, whose new wires left two shorts, and on a pending row of r15 under which nothing failed, which is now removed. The hold stage's detailed route now runs in a process of its own, and its second round routes again only the nets of each marker with at most 16 pins, or the one with the fewest pins where all have more (`doc/specification.rst`, section Clock structure). On r16's databases, with the same 6 hold buffers, that route passed sign-off's routing check, LVS and DRC (trial T17b, `runs/r16_signoff.rst`), though the router still counts 3 markers there. The next clean run has to judge the change.
+Release 1.2 differs from release 1.1 (commit 97e7bd6, run r12) in the RTL and in the flow. In the RTL, a block starts during a drain only when the input unit holds the bases that carry the drain out (`doc/specification.rst`, section Base steps and the advance enable), which repairs a block ended by BLOCK_SIZE that did not drain without further input. In the flow, the clock tree is built without dummy loads, a register hung on a far leaf buffer is moved to a near one, and the ECO's hold stage routes in a process of its own and routes again only the small nets of a marker (`doc/specification.rst`, section Clock structure). Runs r15 and r16 of the new RTL were not signed off, r15 on the clock tree and r16 on two shorts from the hold stage's route (`runs/r15_signoff.rst`, `runs/r16_signoff.rst`).
 
-Release 1.0 remains the design of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`), with 21 clock wires on M2 to M4.
+Release 1.1 remains the design of commit 97e7bd6 (`runs/r12_signoff.rst`), and release 1.0 that of commit 553ba82, built and judged in run r08 (`runs/r08_signoff.rst`), with 21 clock wires on M2 to M4.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +76.8 ps; both modes and every corner pass (`slack`) | r12 |
-| Hold at FF | 8 ps uncertainty | +5.1 ps at FF, after a hold ECO of 3 buffers | r12 |
-| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 0.8 ps at SS (cfg_clk late) and 0.3 ps at FF (cfg_clk early), at most 15 (`scripts/measure_clock.tcl`) | r12 |
-| Clock skew | at most 80 ps | 60.4 ps at SS, 58.4 ps at FF | r12 |
-| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes, crossings pass | r12 |
-| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r08 sign-off bench |
-| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r08 |
-| Slew, capacitance, fanout | Liberty and SDC limits | pass (`electrical`); 0.3695 ns on scan-enable pins in r06, fixed in r07 | r08 |
-| SLVT share | at most 28% of cells | 18.36% | r12 |
-| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 59.01% routed | r12 |
-| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r08 |
-| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 70,504 routed at MODELS = 5 | r12 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, 40 ps setup uncertainty, 5% OCV | setup WNS +60.6 ps; both modes and every corner pass (`slack`) | r17 |
+| Hold at FF | 8 ps uncertainty | +5.9 ps at FF, after a hold ECO of 6 buffers | r17 |
+| Configuration clock | clk / 2, synchronous | generated clock; mean register arrivals of cfg_clk and clk differ by 4.2 ps at SS and 2.8 ps at FF (cfg_clk late at both), at most 15 (`scripts/measure_clock.tcl`) | r17 |
+| Clock skew | at most 80 ps | 47.2 ps at SS, 37.0 ps at FF | r17 |
+| Scan | 16 chains balanced within 10 flops, 100 MHz shift | 16 chains of 557 to 558 flops, shift simulation passes, crossings pass | r17 |
+| Throughput | at most 2,000 cycles per 1,000 bases | 1,999 (`FIGURE cycles_per_kbase`) | r17 sign-off bench |
+| Port budgets | s_axis 0.5 ns, m_axis 0.55 ns, AXI4-Lite 1.0 / 1.1 ns | constrained at the mean clock arrival; included in the passing setup check | r17 |
+| Slew, capacitance, fanout | Liberty and SDC limits | pass (`electrical`); 0.3695 ns on scan-enable pins in r06, fixed in r07 | r17 |
+| SLVT share | at most 28% of cells | 19.00% | r17 |
+| Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 58.67% routed | r17 |
+| Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r17 |
+| Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 69,489 routed at MODELS = 5 | r17 |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r08 |
-| Static IR drop | 3% per rail | below 3% per rail at 72.4 mW (sign-off `ir` passes; bumps every 50 um, 16 um pads); 2.08% in r08 | r12 |
-| Clock routing above leaf level | M5 to M7 | 0 wires on M2 to M4 (`scripts/rule_check.tcl`); 21 in r08 | r12 |
-| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r12 |
-| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r12 |
-| DRC | kit deck clean | 0 markers of the kit deck (sign-off `drc`) | r12 |
+| Static IR drop | 3% per rail | 1.87% on VSS and 1.20% on VDD at 71.3 mW (sign-off `ir`; bumps every 50 um, 16 um pads) | r17 |
+| Clock routing above leaf level | M5 to M7 | 0 wires on M2 to M4 (`scripts/rule_check.tcl`); 21 in r08 | r17 |
+| Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r17 |
+| Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r17 |
+| DRC | kit deck clean | 0 markers of the kit deck (sign-off `drc`) | r17 |
 
-Figures marked r12 come from run r12 on the sources of commit 97e7bd6 (`runs/r12_signoff.rst`, `runs/signoff.csv`); the others come from run r08 on the sources of commit 553ba82 (`runs/r08_signoff.rst`). Macro figures rest on the typical-only macro views and are estimates.
+Figures marked r17 come from run r17 on the sources of commit d6a930c (`runs/r17_signoff.rst`, `runs/signoff.csv`); the others come from run r08 on the sources of commit 553ba82 (`runs/r08_signoff.rst`). Macro figures rest on the typical-only macro views and are estimates.
 
 ## Layout
 
@@ -66,6 +66,6 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 ## Open items
 
-`signoff/pending` is empty. The misses of run r16, the two shorts in routing and LVS, are not listed there, because the flow has been changed to remove them and sign-off fails a pending row under which nothing fails; they stay open here and in Status until a run judges the change. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
+`signoff/pending` is empty. The clock-layer rule fell from 77 (r05) to 21 (r08) over three attempts and reads 0 in r12 with the fourth method (`runs/r09_signoff.rst`, `runs/r12_signoff.rst`). The cfg_clk phase window is modelled as inter-clock uncertainty, because sign-off rejects a source latency on a generated clock.
 
-The ECO's router marker count is 2 in release 1.1 (r12 and r14), 1 in r15 and 23 in r16 (13 distinct), not zero. In r15 it is an M2 short between `regs/_0179_` and `regs/net5577` beside the cfg_clk chain, which sign-off's DRC does not find either. The two of release 1.1 are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2. Routing the four nets in the markers again in a process of its own that reads r14's final database ended with 0 (trial E3), so the hold stage's detailed route now runs in a process of its own. On r16's database that alone did not clear the markers (trials E4 and T17 in `runs/r16_signoff.rst`); with its second round routing again only the nets of each marker with at most 16 pins, sign-off's routing check and LVS passed on the result, while the router still counted 3 markers (trial T17b). The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
+The ECO's router marker count is 3 in release 1.2 (r17), 2 in release 1.1 (r12 and r14), 1 in r15 and 23 in r16 (13 distinct), not zero. The three of release 1.2 are two M2 shorts and a V3 cut spacing beside the hold buffers at the macro pins of table T12, which sign-off's routing check, LVS and DRC do not find. In r15 it is an M2 short between `regs/_0179_` and `regs/net5577` beside the cfg_clk chain, which sign-off's DRC does not find either. The two of release 1.1 are M2 shorts that sign-off's DRC and LVS do not find: one beside hold buffer `hold11229`, whose written wires stand 0.08 um apart, and one between `regs/_0541_` and `regs/_0543_` beside the cfg_clk chain at the west edge. Run r13 (commit 918fed2, `runs/r13_signoff.rst`) let the ECO's second route round run the router's full iteration sequence: the short stayed, and the chain route took up 13 clock nets and left 2 of them on M2 and M4. Trial T14 held the clock wires as obstructions in that round, which kept them but left 71 markers at the hold stage. The rounds therefore stay at the router's iterations 0 and 1. Run r14 (commit 73875dd, `runs/r14_signoff.rst`), one clean `make signoff` with exit status 0, SIGNOFF PASS and every figure equal to r12's, added a third round to the hold stage that destroys no wire and counts the markers once more. Run in a session of its own over r13's final database, such a pass counted 0 (trial T15). Within the stage it counted the same 2. Routing the four nets in the markers again in a process of its own that reads r14's final database ended with 0 (trial E3), so the hold stage's detailed route now runs in a process of its own. On r16's database that alone did not clear the markers (trials E4 and T17 in `runs/r16_signoff.rst`); with its second round routing again only the nets of each marker with at most 16 pins, sign-off's routing check and LVS passed on the result, while the router still counted 3 markers (trial T17b, then run r17). The base route holds the clock wires as obstructions, against which the router applies no end-of-line rule, so end-of-line markers beside clock pins first appear in the ECO's route, which routes the signal nets in them again.
