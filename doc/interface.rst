@@ -327,7 +327,7 @@ LEARN_RATE and BLOCK_SIZE pass from the register block into the core at the shad
 Integration notes
 -----------------
 
-The engine is handed to the chip as the hard macro ``nce``, 221.508 by 158.220 um. ``make views`` builds its views from the final database of the flow (the hold ECO's variant) into ``build/views``, and fails when a view cannot be built or a check of a view fails. The views of run r08 were built by ``make -o eco views`` from the final database of that run, in the run's own checkout, so the ECO was not rebuilt. The figures below are from run r08 unless they name another run, and they are measured again on each new final database.
+The engine is handed to the chip as the hard macro ``nce``, 221.508 by 158.220 um. ``make views`` builds its views from the final database of the flow (the hold ECO's variant) into ``build/views``, and fails when a view cannot be built or a check of a view fails. The views of release 1.2 were built by ``make -o eco views`` from the final database of run r17, in the run's own checkout, so the ECO was not rebuilt. The figures below are from run r17 unless they name another run.
 
 Views
 ~~~~~
@@ -363,7 +363,7 @@ Views
      - model comparison
      - the SDC that the models are written from, and each model's comparison with timing on the routed database
 
-``scripts/check_abstract.tcl`` checks that every reserved M7 track is open over the die height, that the rest of M7 is obstructed and that every signal port is a pin. ``scripts/check_timing_model.tcl`` compares each model with timing on the routed database. ``make views`` also runs each check on a bad input, the abstract with all of M7 obstructed and the FF model against SS timing, and fails if either passes. In run r08 every view was built and every check gave the expected result. The abstract check found all 866 reserved tracks open and all 250 signal ports as pins, and it failed on the fully obstructed M7. The three timing models matched STA on the routed database within 0.00 ps on setup and hold and 6.68 ps on output delays, while the FF model against SS timing was off by up to 165.4 ps on setup and hold and failed. The rule check of run r08 counts no padding and no reserved-track violation, and 21 clock wires on M2 to M4, which remain an open item of the block. The sign-off command gives SIGNOFF PASS on run r08, with hold at FF met by 5.1 ps on a path that ends at a macro address pin in ``table12`` (an estimate, because it rests on the typical macro view). The release bars of the sign-off command pass as well, and these views are those of release 1.0. The 21 clock wires break the block's rule for clock nets above the leaf level, so ``make signoff`` fails on the rule check, and the miss is listed with release 1.0.
+``scripts/check_abstract.tcl`` checks that every reserved M7 track is open over the die height, that the rest of M7 is obstructed and that every signal port is a pin. ``scripts/check_timing_model.tcl`` compares each model with timing on the routed database. ``make views`` also runs each check on a bad input, the abstract with all of M7 obstructed and the FF model against SS timing, and fails if either passes. In run r17 every view was built and every check gave the expected result. The abstract check found all 866 reserved tracks open and all 250 signal ports as pins, and it failed on the fully obstructed M7. The three timing models matched STA on the routed database within 0.00 ps on setup and hold and 3.41 ps on output delays, while the FF model against SS timing was off by up to 170.66 ps on setup and hold and failed. The rule check of run r17 counts no padding, no reserved-track and no clock-layer violation. The sign-off command gives SIGNOFF PASS on run r17, with hold at FF met by 5.9 ps on a path that ends at a macro pin in ``table12`` (an estimate, because it rests on the typical macro view). The release bars of the sign-off command pass as well, and these views are those of release 1.2. Release 1.0 (run r08) carried 21 clock wires on M2 to M4 against the block's rule for clock nets above the leaf level.
 
 Corners
 ~~~~~~~
@@ -414,24 +414,24 @@ The comparison takes five or six ports of each interface and times them on the r
    * - SS
      - 76
      - 0.00 ps
-     - 6.68 ps
-     - r08
+     - 3.41 ps
+     - r17
    * - TT
      - 76
      - 0.00 ps
-     - 6.31 ps
-     - r08
+     - 2.53 ps
+     - r17
    * - FF
      - 76
      - 0.00 ps
-     - 6.15 ps
-     - r08
+     - 2.40 ps
+     - r17
 
 The models leave out three effects, which the chip must allow for at the block's ports:
 
-* On-chip variation. The tool sets the SDC's derates aside while it writes, so the arcs carry none of the block's 5%. With it, the sampled setup and hold requirements are up to 35.3 ps larger at SS, 26.8 ps at TT and 21.9 ps at FF, and the output delays up to 28.8 ps later at SS (column ``ocv`` of the comparison reports, run r08).
+* On-chip variation. The tool sets the SDC's derates aside while it writes, so the arcs carry none of the block's 5%. With it, the sampled setup and hold requirements are up to 36.0 ps larger at SS, 25.6 ps at TT and 19.8 ps at FF, and the output delays up to 31.4 ps later at SS (column ``ocv`` of the comparison reports, run r17).
 * The early output delay. A model gives each output one clock-to-output delay, the late one, and the chip's hold analysis reads that figure too. The table below gives, for each interface, the earliest change of an output after the clock edge at the pin, without derate, and the largest amount by which the model's delay of an output exceeds that output's own earliest change. The chip must time hold on these outputs from the earliest figures.
-* The block's own wire to an output pin. The load table stands for the whole output net, so the chip reads a delay early by the wire inside the block, by up to 6.7 ps at SS on a scan output (``scan_out[0]``), up to 4.3 ps on the compressed stream and under 1 ps on the base stream and AXI4-Lite outputs (column ``diff`` of the SS comparison report, run r08).
+* The block's own wire to an output pin. The load table stands for the whole output net, so the chip reads a delay early by the wire inside the block, by up to 3.4 ps at SS on a scan output (``scan_out[0]``) and under 1 ps on the stream and AXI4-Lite outputs (column ``diff`` of the SS comparison report, run r17).
 
 .. list-table::
    :header-rows: 1
@@ -442,25 +442,25 @@ The models leave out three effects, which the chip must allow for at the block's
      - Model later than the earliest at FF
      - Run
    * - ``s_axis_tready``
-     - 269.8 ps
-     - 420.8 ps
-     - 65.4 ps
-     - r08
+     - 243.7 ps
+     - 391.1 ps
+     - 33.9 ps
+     - r17
    * - ``m_axis_*``
-     - 236.8 ps (``m_axis_tdata[1]``)
-     - 377.3 ps
-     - 109.4 ps (``m_axis_tvalid``)
-     - r08
+     - 228.9 ps (``m_axis_tkeep[7]``)
+     - 367.1 ps
+     - 99.7 ps (``m_axis_tvalid``)
+     - r17
    * - ``s_axil_*``
-     - 256.3 ps (``s_axil_rdata[26]``)
-     - 445.7 ps
-     - 58.9 ps (``s_axil_rvalid``)
-     - r08
+     - 257.7 ps (``s_axil_rdata[21]``)
+     - 450.4 ps
+     - 41.4 ps (``s_axil_rvalid``)
+     - r17
    * - ``scan_out``
-     - 219.4 ps (``scan_out[2]``)
-     - 362.9 ps
-     - 21.4 ps (``scan_out[1]``)
-     - r08
+     - 215.4 ps (``scan_out[8]``)
+     - 352.2 ps
+     - 22.1 ps (``scan_out[11]``)
+     - r17
 
 Pins
 ~~~~
@@ -480,70 +480,70 @@ Positions are pin centres along the edge, measured from the die's lower-left cor
      - ``s_axis_*``, 39
      - west
      - M4
-     - y = 56.556 to 64.140
-     - r08
+     - y = 56.556 to 60.492
+     - r17
    * - configuration
      - ``s_axil_*``, 98
      - west
      - M4
-     - y = 25.164 to 56.460
-     - r08
+     - y = 23.724 to 56.460
+     - r17
    * - compressed stream
      - ``m_axis_*``, 76
      - east
      - M4
-     - y = 2.124 to 28.524
-     - r08
+     - y = 2.028 to 27.852
+     - r17
    * - core clock
      - ``clk``
      - west
      - M6
      - y = 78.800
-     - r08
+     - r17
    * - configuration clock
      - ``cfg_clk``
      - west
      - M6
      - y = 29.456
-     - r08
+     - r17
    * - core reset
      - ``rst_n``
      - west
      - M4
-     - y = 57.708
-     - r08
+     - y = 59.436
+     - r17
    * - configuration reset
      - ``cfg_rst_n``
      - west
      - M4
-     - y = 28.428
-     - r08
+     - y = 30.924
+     - r17
    * - scan enable
      - ``scan_en``
      - south
      - M5
-     - x = 8.172
-     - r08
+     - x = 2.220
+     - r17
    * - scan inputs
      - ``scan_in[15:0]``
      - south
      - M5
-     - x = 28.524 to 196.236
-     - r08
+     - x = 13.452 to 193.452
+     - r17
    * - scan outputs
      - ``scan_out[15:0]``
      - south
      - M5
-     - x = 26.316 to 207.276
-     - r08
+     - x = 25.068 to 212.748
+     - r17
    * - supply
      - ``VDD``, ``VSS``
      - over the die
      - M9
      - 30 straps each, 1.6 um wide, from y = 1.071 to 157.149, VDD centred at x = 9.112 + 7.2k and VSS at x = 5.512 + 7.2k (k = 0 to 29)
-     - r08
+     - r17
 
-The clock pins load the chip with 17.5 fF at SS to 18.4 fF at FF on ``clk`` and 1.1 to 1.2 fF on ``cfg_clk``, as the models of run r08 give them.
+The clock pins load the chip with 17.9 fF at SS to 18.8 fF at FF on ``clk`` and 1.3 fF on ``cfg_clk``, as the models of run r17 give them.
 
 Clocks
 ~~~~~~
@@ -562,20 +562,20 @@ clk and cfg_clk must come from one source. At the block's ports the rising edge 
      - Run
    * - ``clk``
      - 1.25 ns
-     - 362.9 ps
-     - 214.0 ps
-     - 225.6 to 300.0 ps
-     - 148.0 to 209.2 ps
-     - r08
+     - 359.9 ps
+     - 211.1 ps
+     - 238.2 to 298.0 ps
+     - 154.1 to 197.6 ps
+     - r17
    * - ``cfg_clk``
      - 2.5 ns
-     - 363.1 ps
-     - 213.6 ps
-     - 328.1 to 339.6 ps
-     - 194.1 to 201.7 ps
-     - r08
+     - 364.2 ps
+     - 214.0 ps
+     - 327.5 to 340.5 ps
+     - 193.5 to 202.2 ps
+     - r17
 
-The insertion delay is the mean arrival at the registers as ``scripts/measure_clock.tcl`` gives it, with extracted parasitics, one corner per session, the late 5% derate and the SDC's BUFx2 driver at the clock pin. That driver adds about 60 ps at SS and 30 ps at FF on ``clk`` and under 4 ps on ``cfg_clk`` (run r05), because of their pin loads. The tree from the pin is the shortest and longest rising-edge path of each tree in the models, without driver or derate. In run r08 the skew is at most 59.3 ps in each tree at SS and 54.7 ps at FF. The mean register arrival of ``cfg_clk`` is 0.2 ps later than that of ``clk`` at SS and 0.4 ps earlier at FF.
+The insertion delay is the mean arrival at the registers as ``scripts/measure_clock.tcl`` gives it, with extracted parasitics, one corner per session, the late 5% derate and the SDC's BUFx2 driver at the clock pin. That driver adds about 60 ps at SS and 30 ps at FF on ``clk`` and under 4 ps on ``cfg_clk`` (run r05), because of their pin loads. The tree from the pin is the shortest and longest rising-edge path of each tree in the models, without driver or derate. In run r17 the skew is at most 47.2 ps in each tree at SS and 37.0 ps at FF. The mean register arrival of ``cfg_clk`` is 4.2 ps later than that of ``clk`` at SS and 2.8 ps later at FF.
 
 Reset sequencing
 ~~~~~~~~~~~~~~~~
@@ -598,18 +598,18 @@ Scan
      -
    * - flops per chain
      - 558 on chains 0 to 4, 557 on chains 5 to 15
-     - r08
+     - r17
    * - shift
      - 100 MHz with ``scan_en`` high, the tester driving ``clk`` and ``cfg_clk`` in phase with the chip's divider bypassed
      -
    * - change of clock
      - chain 0 only: 110 cfg_clk flops (the configuration registers and the configuration reset synchronizer), the lockup latch ``scan_lockup_0``, then 448 clk flops
-     - r07
+     - r17
    * - inversion
      - one per flop, so the 557-flop chains invert from input to output and the 558-flop chains do not
-     - r08
+     - r17
 
-The lockup latch is a ``DLLx1`` on cfg_clk, open while cfg_clk is low, and adds no shift cycle. Every clock gate takes ``scan_en`` on its test enable, so every register shifts while it is high, and no chain ends on the first stage of a synchronizer. ``scan_en`` must be low in functional mode. The flow stitches the chains after placement, so their order is read from the final netlist. The scan shift simulation (``scripts/scan/run.sh``) passes through every chain of the final database of run r08.
+The lockup latch is a ``DLLx1`` on cfg_clk, open while cfg_clk is low, and adds no shift cycle. Every clock gate takes ``scan_en`` on its test enable, so every register shifts while it is high, and no chain ends on the first stage of a synchronizer. ``scan_en`` must be low in functional mode. The flow stitches the chains after placement, so their order is read from the final netlist. The scan shift simulation (``scripts/scan/run.sh``) passes through every chain of the final database of run r17.
 
 Power
 ~~~~~
@@ -621,23 +621,23 @@ Power
      - Figure
      - Run
    * - power on the workload, at TT
-     - 72.4 mW (estimate)
-     - r08
+     - 71.3 mW (estimate)
+     - r17
    * - standard cells
-     - 27.8 mW: clock 9.1, registers 9.8, logic 8.9
-     - r08
+     - 26.6 mW: clock 8.1, registers 9.8, logic 8.7
+     - r17
    * - macros, from their Liberty
      - 18.1 mW, about 2.3 mW each (estimate)
-     - r08
+     - r17
    * - macros, required load added by the analysis
      - 26.5 mW: 3.5 mW for each 256x128, 2 mW for the 256x64
-     - r08
+     - r17
    * - static drop, VDD
-     - 1.21% (8.44 mV) of 3%
-     - r08
+     - 1.20% (8.42 mV) of 3%
+     - r17
    * - static drop, VSS
-     - 2.08% (14.6 mV) of 3%
-     - r08
+     - 1.87% (13.1 mV) of 3%
+     - r17
 
 The figures come from the sign-off power and drop analysis at TT on the workload run of the testbench, and rest on the typical-only macro views. The analysis adds the required macro load to what each macro's Liberty gives, so each 256x128 is analyzed at about 5.8 mW and the 256x64 at about 4.3 mW. The kit's Liberty of the 256x64 gives about 2.3 mW at 800 MHz, above the 2 mW required, and the chip's power budget should carry the higher figure.
 

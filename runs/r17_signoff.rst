@@ -71,6 +71,8 @@ Other results
    check_timing_model: PASS tt model nce_tt.lib against the routed database, 76 arcs, largest difference 0.00 ps on setup and hold (tolerance 2 ps), 2.53 ps on output delays (tolerance 10 ps)
    check_timing_model: PASS ff model nce_ff.lib against the routed database, 76 arcs, largest difference 0.00 ps on setup and hold (tolerance 2 ps), 2.40 ps on output delays (tolerance 10 ps)
 
+Sign-off's report of the release run gives the routed wire length by layer as 94,208 um on M2, 138,098 on M3, 80,590 on M4, 18,639 on M5, 4,051 on M6 and 107 on M7, and none on M1, M8 or M9, of 335,692 um in all. The figures of Fibrolite-NCE Interface, section Integration notes (pins, clocks, timing models, scan and power), were measured again on r17's views and reports.
+
 Up to the hold stage's route, every figure and log line above equals r16's, as the unchanged sources and the fixed thread count lead one to expect. The clock route of the nets above the leaf level ended its later iterations with 6 markers, as in r15 and r16, and the flow's detailed route ended with 0.
 
 The worst setup and hold paths of each mode are in ``r17_worst_paths.rst``, generated from this run's timing reports by ``scripts/worst_paths.py``. The release run wrote its figures to ``runs/signoff.csv``, which now holds those of release 1.2.

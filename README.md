@@ -26,14 +26,14 @@ Release 1.1 remains the design of commit 97e7bd6 (`runs/r12_signoff.rst`), and r
 | Outline | rectangle 1.4:1, 56% utilization, fixed at RTL freeze | die 221.508 x 158.220 um (35,047 um2), core 218.484 x 156.060 um, 56.1% at the floorplan, 58.67% routed | r17 |
 | Pin edges | stream and AXI4-Lite west, compressed stream east | west 141, east 76, south 33 (scan); clk and cfg_clk on M6 | r17 |
 | Size | estimated at about 50,000 standard cells, corrected by trial synthesis to about 70,000 at MODELS = 5 | 69,489 routed at MODELS = 5 | r17 |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7 | r08 |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 107 um of it on M7 and none on M1, M8 or M9 (sign-off wire length by layer) | r17 |
 | Static IR drop | 3% per rail | 1.87% on VSS and 1.20% on VDD at 71.3 mW (sign-off `ir`; bumps every 50 um, 16 um pads) | r17 |
 | Clock routing above leaf level | M5 to M7 | 0 wires on M2 to M4 (`scripts/rule_check.tcl`); 21 in r08 | r17 |
 | Padding | one site each side of flops and cells with five or more signal pins | 0 violations | r17 |
 | Reserved M7 tracks | every fourth track free | 0 violations over 866 tracks | r17 |
 | DRC | kit deck clean | 0 markers of the kit deck (sign-off `drc`) | r17 |
 
-Figures marked r17 come from run r17 on the sources of commit d6a930c (`runs/r17_signoff.rst`, `runs/signoff.csv`); the others come from run r08 on the sources of commit 553ba82 (`runs/r08_signoff.rst`). Macro figures rest on the typical-only macro views and are estimates.
+Figures come from run r17 on the sources of commit d6a930c (`runs/r17_signoff.rst`, `runs/signoff.csv`), except the history given beside them. Macro figures rest on the typical-only macro views and are estimates.
 
 ## Layout
 
