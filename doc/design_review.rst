@@ -124,6 +124,6 @@ The architecture was reviewed before design work by reviewers who had no part in
    * - D1
      - A block ended by BLOCK_SIZE inside a beat is followed by one to four bases of the next block, and the input stops. The next block's first base clears the drain, so the ended block's last decisions move on only with new bases and never reach the port.
      - serious
-     - During a drain a block starts only when the input unit holds the bases that carry the drain out, or the new block's end, and otherwise waits for the drain to end. The design is rebuilt from synthesis (runs r15 and r16, not signed off, and r17, release 1.2).
+     - During a drain a block starts only when the input unit holds the bases that carry the drain out, or the new block's end, and otherwise waits for the drain to end. The design is rebuilt from synthesis and signed off as release 1.2.
      - size_drain with its size_starve sweep, homopolymer (directed starvation), block_size (pacing)
      - passes in ``make ci`` on commit d5a1e8b

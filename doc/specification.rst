@@ -625,11 +625,11 @@ Clock structure
 
 The clocks enter on the west edge, each on an M6 pin, so that the net from the port to its first buffer can stay on M5 to M7. clk is placed nearest the middle of the die's height and cfg_clk nearest the middle of its band, each on an M6 track that runs clear of the grid's M6 straps and via-stack pads for the first 12 um into the core. Their trunks run on M5 to M7 and reach the table channels from the south. The macro clock pins hang on the register tree behind their table's clock gate rather than on a separate macro tree. The clock trunks compete with the reserved M7 tracks for the upper layers over the macro field.
 
-The tree builder balances the tree without dummy loads, because a dummy load is legalized right beside the buffer that drives its net, and the clock route then joins the two pins on M2 over more than the clock-layer rule's 1 um (run r15). After the tree is built, a register whose leaf buffer stands more than 40 um away is moved to the nearest leaf net below the same root clock net with the same polarity. In run r15 the tree builder had hung one register on a leaf buffer 109 um away, which broke the clock slew limit at its pin, and every other register stood within 37 um of its leaf buffer. Runs r16 and r17, the full runs with both rules, moved that register to a leaf buffer 3.6 um away. The clock slew limit held at every register pin and the rule check counted 0 clock-layer violations.
+The tree builder balances the tree without dummy loads, because a dummy load is legalized right beside the buffer that drives its net, and the clock route then joins the two pins on M2 over more than the clock-layer rule's 1 um (run r15). After the tree is built, a register whose leaf buffer stands more than 40 um away is moved to the nearest leaf net below the same root clock net with the same polarity. In run r15 the tree builder had hung one register on a leaf buffer 109 um away, which broke the clock slew limit at its pin, and every other register stood within 37 um of its leaf buffer.
 
 The global router keeps a clock net on M5 to M7 only if it drives no register, so before detailed routing the route guides of every clock net above the leaf level are moved off M2 to M4 (runs on M2 and M4 to M6, runs on M3 to M5), leaving a via stack at each pin. M6 is the only horizontal layer among M5 to M7, and the M6 strap pairs and the M6 pads of the M5-to-M8 stacks each fill a whole gcell row, so every moved run is widened by two gcells to each side across its direction, on M5 and M6.
 
-The detailed router treats guides as a cost and not as a bound, so guides alone leave clock wires on M2 to M4. The clock nets above the leaf level are therefore routed first, right after global routing, in a detailed route of their own ahead of every other net. During that route M2 to M4 are obstructed over the whole die except for a window around each pin of these nets, which is the pin's box widened by 0.36 um. Where two pins of one net lie so close that their windows would touch, the windows are cut apart midway between the pins. Where two pins of one net stand 0.9 to 2.5 um apart, a strip 0.05 um wide on M2 to M4 crosses the gap between them midway, so that the router cannot join them below M5 through another pin's window. Every other net's guides are set aside meanwhile. Afterwards the obstructions are removed and the guides restored, and the flow's detailed route then routes the other nets around the clock wires. While the flow's detailed route runs, the wires of the clock nets above the leaf level are detached from their nets and stand as obstructions of their own shapes, so that the router routes every other net around them and never takes them up. Afterwards the obstructions are removed and the wires attached again. When the ECO changes the cfg_clk delay chain, it routes the chain's nets again on moved guides alongside every other net's wires, without the obstructions over the die but with a strip 0.05 um wide on M2 to M4 across the gap between any two pins of a chain net that stand 0.3 to 2.5 um apart, which is removed once the route ends, and extracts the result before its hold repair. Where one of the ECO's detailed routes ends with markers, each signal net in a marker that has at most 16 pins is routed again on its guides, or the one with the fewest pins where all of a marker's signal nets have more, while the clock nets in them keep their wires, since a clock net routed again on its guides can take M2 to M4. In run r16 the second round routed again every signal net in a marker, two nets of table T12 with 69 and 65 loads among them, and their new wires left two shorts that sign-off found. With the rule above, run r17 routed again 5 small nets of the same markers and passed sign-off's routing check, LVS and DRC. Each such route has two rounds, each of which ends after the router's iterations 0 and 1. The router's later iterations, which route around the markers, take up every net in a marker's region, clock nets among them, so they are not run; run r13 ran 64 in the second round and left 2 clock-layer wires. The hold stage's route is the ECO's last. It runs in a process of its own, which reads the database that the hold repair writes after its incremental global route, and markers left after its second round are counted once more by a third round that destroys no wire and runs the router's iteration 0 over the written wires; its count is the ECO's marker count. In runs r12 and r13 the second round's report kept an M2 short that the written wires do not have, and a pass of that kind over r13's final database counted 0 markers (trial T15), while on a copy with one wire laid over another net's via it counted that short (trial T15b). Within the hold stage of runs r14 and r17, however, the third round counted the same markers as the second (2 and 3), so it has not brought the count to zero. The hold repair then leaves every clock net's wires as they are, so that the clock arrivals that it repairs against are those of the final database.
+The detailed router treats guides as a cost and not as a bound, so guides alone leave clock wires on M2 to M4. The clock nets above the leaf level are therefore routed first, right after global routing, in a detailed route of their own ahead of every other net. During that route M2 to M4 are obstructed over the whole die except for a window around each pin of these nets, which is the pin's box widened by 0.36 um. Where two pins of one net lie so close that their windows would touch, the windows are cut apart midway between the pins. Where two pins of one net stand 0.9 to 2.5 um apart, a strip 0.05 um wide on M2 to M4 crosses the gap between them midway, so that the router cannot join them below M5 through another pin's window. Every other net's guides are set aside meanwhile. Afterwards the obstructions are removed and the guides restored, and the flow's detailed route then routes the other nets around the clock wires. While the flow's detailed route runs, the wires of the clock nets above the leaf level are detached from their nets and stand as obstructions of their own shapes, so that the router routes every other net around them and never takes them up. Afterwards the obstructions are removed and the wires attached again. When the ECO changes the cfg_clk delay chain, it routes the chain's nets again on moved guides alongside every other net's wires, without the obstructions over the die but with a strip 0.05 um wide on M2 to M4 across the gap between any two pins of a chain net that stand 0.3 to 2.5 um apart, which is removed once the route ends, and extracts the result before its hold repair. Where one of the ECO's detailed routes ends with markers, each signal net in a marker that has at most 16 pins is routed again on its guides, or the one with the fewest pins where all of a marker's signal nets have more, while the clock nets in them keep their wires, since a clock net routed again on its guides can take M2 to M4. Large nets keep their wires because their new wires, spread over a crowded region, can make shorts of their own, as two nets of table T12 with 69 and 65 loads did in run r16. Each such route has two rounds, each of which ends after the router's iterations 0 and 1. The router's later iterations, which route around the markers, take up every net in a marker's region, clock nets among them, so they are not run; run r13 ran 64 in the second round and left 2 clock-layer wires. The hold stage's route is the ECO's last. It runs in a process of its own, which reads the database that the hold repair writes after its incremental global route, and markers left after its second round are counted once more by a third round that destroys no wire and runs the router's iteration 0 over the written wires; its count is the ECO's marker count. In runs r12 and r13 the second round's report kept an M2 short that the written wires do not have, and a pass of that kind over r13's final database counted 0 markers (trial T15), while on a copy with one wire laid over another net's via it counted that short (trial T15b). Within the hold stage of runs r14 and r17, however, the third round counted the same markers as the second (2 and 3), so it has not brought the count to zero. The hold repair then leaves every clock net's wires as they are, so that the clock arrivals that it repairs against are those of the final database.
 
 The cfg_clk tree is balanced to the clk tree in two steps. After the tree is built, a chain of BUFx4 cells at the cfg_clk port brings its mean register arrival to that of clk at SS on placement parasitics. On the routed and extracted database the chain's via stacks add delay that placement parasitics do not show, so the ECO measures both trees at SS and at FF, one corner a session, and removes or adds chain stages until the mean register arrivals of the two clocks differ by at most 15 ps at both corners.
 
@@ -774,7 +774,7 @@ RTL freeze
 The RTL was frozen at ``MODELS`` = 5 with the sources of commit 00395b4. The outline above was derived from its synthesized netlist and is fixed in the floorplan script, and line and branch coverage run in continuous integration. Two fixes were made after the freeze, each in the RTL rather than as an ECO, because the design was then rebuilt from synthesis with the outline unchanged:
 
 * Commit d76ef24, rebuilt in run r06. The sweeps of the resets run found BVALID and RVALID high in the first cycle of a configuration reset, against Fibrolite-NCE Interface, section Resets, so the two valids now leave their registers through the reset gate that the readies have. The change adds two gates.
-* The start rule of section Base steps and the advance enable, rebuilt in runs r15, r16 and r17. r15 failed on two faults of its clock tree and r16 on two shorts left by the hold stage's detailed route (section Clock structure). r17, with the flow fixes for both, is signed off as release 1.2. A block ended by BLOCK_SIZE inside a beat and followed by one to four bases of the next block, with no further input, did not drain, against Fibrolite-NCE Interface, section Requests that meet. The input unit now tells the control whether the bases it holds carry a drain out, and the control lets the next block start only then. The change adds a few gates.
+* The start rule of section Base steps and the advance enable, rebuilt from synthesis and signed off as release 1.2 (run r17). A block ended by BLOCK_SIZE inside a beat and followed by one to four bases of the next block, with no further input, did not drain, against Fibrolite-NCE Interface, section Requests that meet. The input unit now tells the control whether the bases it holds carry a drain out, and the control lets the next block start only then. The change adds a few gates.
 
 A later change to the design is made as an ECO on the signed-off database, with the RTL and scripts kept as they are, unless the design is rebuilt from synthesis.
 
