@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final gds views signoff ci-flow early-signoff check-floorplan model-test bench xcheck scan-check scan-shift scan-self-test ci power-sources eco marker-self-test
+.PHONY: synth floorplan place cts route final gds views signoff ci-flow early-signoff check-floorplan model-test bench xcheck scan-check scan-shift scan-self-test variants variants-probe ci power-sources eco marker-self-test
 
 synth:
 	$(ORFS) synth
@@ -199,6 +199,16 @@ xcheck:
 	scripts/xcheck/run.sh
 	scripts/xcheck/run.sh --self-test
 
+# every testbench run against the RTL built with MODELS = 6 and 7, then the MODELS = 7 build of a copy with a fault
+# in the flop table, which must fail
+variants:
+	scripts/variants/run.sh
+	scripts/variants/run.sh --self-test
+
+# by hand: the one-line faults of tests/variants/probe, each at MODELS = 7, and how many runs fail on each
+variants-probe:
+	scripts/variants/probe.sh
+
 # scan shift through every chain of the placed netlist, and its run on a chain with one link tied off
 scan-check: scan-shift scan-self-test
 
@@ -215,8 +225,8 @@ CI_SOURCES_LOG = build/ci/sources.log
 
 ci:
 	@mkdir -p $(dir $(CI_SOURCES_LOG))
-	@echo "ci: model-test, bench and xcheck in the background, log $(CI_SOURCES_LOG)"
-	@$(MAKE) --no-print-directory -k model-test bench xcheck >$(CI_SOURCES_LOG) 2>&1 & sources=$$!; \
+	@echo "ci: model-test, bench, xcheck and variants in the background, log $(CI_SOURCES_LOG)"
+	@$(MAKE) --no-print-directory -k model-test bench xcheck variants >$(CI_SOURCES_LOG) 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
 	wait $$sources; sources=$$?; \
 	echo "ci: source checks"; \

@@ -225,8 +225,10 @@ regenerated from the repository root with::
     python3 model/gen_cases.py
 
 The expected streams are made for MODELS = {models}. For another value the
-option ``--models`` is given, and the testbench must be built with the same
-parameter.
+options ``--models`` and ``--out`` are given, the testbench is built against
+``nce`` with that value and with the same value of its own ``MODELS``, and
+each run is given the folder with ``+cases=``. ``scripts/variants/run.sh``
+does this for MODELS = 6 and 7 in ``build/variants``.
 
 Each case NAME has four files. Every ``.hex`` file starts with a ``//`` line
 that names the generator, which ``$readmemh`` skips.

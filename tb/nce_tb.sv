@@ -2,7 +2,8 @@ module nce_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MODELS = 5;
+  // the design's default. A bench built against nce with another MODELS is given that value (scripts/variants/run.sh)
+  parameter int MODELS = 5;
   localparam int BEAT_DEPTH = 4096;
   localparam int WORD_DEPTH = 4096;
   localparam int BLOCK_DEPTH = 256;
@@ -183,6 +184,7 @@ module nce_tb;
   endfunction
 
   task automatic load_case(input string name);
+    string folder;
     string path;
     int length;
     int size;
@@ -193,7 +195,10 @@ module nce_tb;
 
     for (int b = 0; b < BLOCK_DEPTH; b++)
       learn_rate_free[b] = 1'b0;
-    path = {"tests/cases/", name};
+    // +cases=FOLDER reads the case files from another folder, such as cases made for another MODELS
+    folder = "tests/cases";
+    void'($value$plusargs("cases=%s", folder));
+    path = {folder, "/", name};
     for (int i = 0; i < 9; i++)
       cfg_mem[i] = '0;
     $readmemh({path, ".cfg.hex"}, cfg_mem);

@@ -41,9 +41,10 @@ Figures come from run r17 on the sources of commit d6a930c (`runs/r17_signoff.rs
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/sim/` holds the project's own models of the two SRAM macros |
 | `tb/` | self-checking top-level testbench |
+| `tests/` | the testbench cases, and the inputs and faults of the project's own checks |
 | `model/` | Python reference model (encoder and decoder), its test, and the generator of `tests/cases/` |
 | `flow/` | ORFS configuration, constraints by mode, the floorplan, power-grid, padding, scan and clock hooks, the stage that routes the upper clock nets first and the route hooks that hold their wires, the hold ECO and the view scripts |
-| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, bump source points, the listing of what surrounds each wire that the clock-layer rule counts, and the bad input of the ECO's marker recount |
+| `scripts/` | the project's own checks: floorplan, rule check, clock, cell and pin measurements, abstract check, scan shift simulation, four-state reset check, the testbench runs at MODELS = 6 and 7, bump source points, the listing of what surrounds each wire that the clock-layer rule counts, and the bad input of the ECO's marker recount |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface and integration notes, design review, verification |
 | `runs/` | run table and records |
@@ -56,7 +57,9 @@ The project needs the installed `signoff` command (the sign-off of record), Open
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the model test, `signoff run --only lock,design,bench,coverage,mutants` and the four-state reset check with its self-test, beside the flow through global placement with its log checks, after which `signoff run --early`, the floorplan check with its wrong input and the scan shift simulation with its self-test run together on the placed database |
+| `make ci` | the test command: the model test, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check with its self-test and the testbench runs at MODELS = 6 and 7 with their self-test, beside the flow through global placement with its log checks, after which `signoff run --early`, the floorplan check with its wrong input and the scan shift simulation with its self-test run together on the placed database |
+| `make variants` | every testbench run against the RTL built with MODELS = 6 and with MODELS = 7, with cases that `model/gen_cases.py` makes for that value in `build/variants`; then the MODELS = 7 build of a copy with `tests/variants/confidence_down.patch`, which passes only if the workload run fails on an output word (`scripts/variants/run.sh`) |
+| `make variants-probe` | by hand: the one-line faults of `tests/variants/probe` in the flop tables and their contexts, each built at MODELS = 7 and run through every testbench run, with the number of runs that fail on each (`scripts/variants/probe.sh`) |
 | `make place`, `make cts`, `make route`, `make final` | the flow by stage, in `build/flow` |
 | `make eco` | the ECO on the routed database, as the `eco` flow variant: the cfg_clk chain balanced on extracted clocks and its nets routed again, a new extraction, hold repair that leaves every clock net's wires as they are and keeps a free site beside each added cell, its detailed route in a process of its own, the clock-wire check run on a wire moved by one track, then its report and GDS |
 | `make views` | the hand-off views in `build/views`: GDS, netlist, SPEF, SDC of both modes, abstract LEF with the reserved M7 tracks open, Liberty for SS, TT and FF each compared with STA on the routed database, and the rule-check report |
